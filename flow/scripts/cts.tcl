@@ -365,7 +365,11 @@ if {$phase eq "tree"} {
   # Build the trees. Leaves take at most 8 sinks, so that every clock net stays within
   # the library's fanout limit, and the tree's own trunks are buffered every 100 um.
   set before_tree [llength [$block getInsts]]
-  clock_tree_synthesis \
+  set tree_options {}
+  if {[info exists ::env(CTS_OPTIONS)]} {
+    set tree_options $::env(CTS_OPTIONS)
+  }
+  clock_tree_synthesis {*}$tree_options \
     -root_buf $root_buffer \
     -buf_list [list sg13g2_buf_2 sg13g2_buf_4 $clock_buffer] \
     -sink_clustering_enable \
@@ -394,9 +398,22 @@ if {$phase eq "tree"} {
     set register_clock_pin([iterm_name [sta::sta_to_db_pin $pin]]) 1
   }
 
-  # Split the core clock below its trunk into the register tree and side branches
+  # Split the core clock below its trunk into the register tree and side branches. The
+  # trunk and the wire repair put single buffers between the pad and the point where the
+  # register tree and the clock gates' tree part, so walk down to that point first. Split
+  # at the pad's own net, the gated registers of the mask unit counted as part of the
+  # register tree and were never hung: they came 1.3 ns before the register mean.
+  set split_net $core_clock_net
+  while {[llength [load_iterms $split_net]] == 1} {
+    set inst [[lindex [load_iterms $split_net] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set split_net [[$inst findITerm X] getNet]
+  }
+  puts "Clock tree: the register tree and its side branches part at [$split_net getName]"
   set branches {}
-  foreach iterm [load_iterms $core_clock_net] {
+  foreach iterm [load_iterms $split_net] {
     lappend branches [list $iterm [llength [sinks_below $iterm]]]
   }
   set branches [lsort -integer -decreasing -index 1 $branches]
@@ -605,6 +622,9 @@ if {$phase eq "tree"} {
   }
   write_db $tree_database
   puts "Wrote $tree_database in [expr {[clock seconds] - $start_time}] s"
+  if {[info exists ::env(CTS_TREE_ONLY)]} {
+    exit
+  }
 
   # Repair, then report each mode and corner, in sessions of their own
   set sessions [list repair flow {} repair shift {} \
