@@ -633,7 +633,10 @@ RTL freeze
 The RTL is frozen at commit e1b7232, after the first full layout pass called
 for no change to it. A later change of the RTL needs a reason from a report, a
 review or a failing test, given in its commit message and in the run records.
-One such change is already open: the first full pass showed that the 16 mA
-three-state pad on ``spi_miso`` has delay tables that end at 10 pF, below the
-specification's 10 pF board load plus the bond-pad wiring, so its pad type
-may have to change.
+The first full pass showed that the 16 mA three-state pad on ``spi_miso``
+has delay tables that end at 10 pF, below the 10 pF board load plus about
+0.24 pF of bond-pad wiring. No pad change follows from it, because every
+three-state and bidirectional pad of the kit (4, 16 and 30 mA) is
+characterized up to 10 pF on its output and enable arcs, and a two-state pad
+would drop the high impedance that a shared SPI bus needs. The capacitance
+miss on that pin stays open.

@@ -50,11 +50,11 @@ $(ROUTE_DB): $(CTS_DB) flow/scripts/route.tcl $(COMMON_TCL)
 	mkdir -p $(@D)
 	$(STAGE) -log $(@D)/route.log flow/scripts/route.tcl
 
-# Timing ECO on the routed database, with the parasitics of the last sign-off run if they were kept
+# Timing ECO on the routed database, in the flow constraints and then in shift mode
 $(ECO_DB): $(ROUTE_DB) flow/scripts/eco.tcl $(COMMON_TCL)
-	mkdir -p $(@D)/parasitics
-	-cp build/signoff/$(DESIGN)/parasitics/slow*.spef build/signoff/$(DESIGN)/parasitics/fast*.spef $(@D)/parasitics/
-	$(STAGE) -log $(@D)/eco.log flow/scripts/eco.tcl
+	mkdir -p $(@D)
+	ECO_MODE=flow $(STAGE) -log $(@D)/eco_flow.log flow/scripts/eco.tcl
+	ECO_MODE=shift $(STAGE) -log $(@D)/eco_shift.log flow/scripts/eco.tcl
 
 $(FINAL_DB): $(ECO_DB) flow/scripts/finish.tcl $(COMMON_TCL)
 	mkdir -p $(@D)

@@ -5,12 +5,26 @@ source [file dirname [info script]]/common.tcl
 set stage_dir $build_dir/eco
 file mkdir $stage_dir
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin 0.05
 set hold_margin 0.05
 
-# Read the routed design at the slow and fast corners
-load_stage route {slow fast}
+# The flow session repairs on the routed database with the flow constraints. The shift
+# session then adds the hold cells that only shift mode needs, since the tester's input
+# budgets lie under an exception in the flow constraints. eco-1 left trigger 0.11 ns short
+# of hold in shift mode.
+set eco_mode flow
+if {[info exists ::env(ECO_MODE)]} {
+  set eco_mode $::env(ECO_MODE)
+}
+if {$eco_mode eq "shift"} {
+  set sdc_files [list constraints/${design_name}_shift.sdc]
+  puts "Reading $stage_dir/eco_flow.odb"
+  read_db $stage_dir/eco_flow.odb
+  read_timing_views {slow fast}
+} else {
+  load_stage route {slow fast}
+}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -25,20 +39,10 @@ set_false_path -to [get_ports {out_data[*] out_valid}]
 # Name nets apart from instances, as the finished database that sign-off extracted does
 puts "eco: renamed [rename_nets_apart] nets that shared a name with an instance"
 
-# Take the parasitics that sign-off extracted from the last finished layout where they were
-# kept, else extract afresh
-set spef_dir $stage_dir/parasitics
-set spef_slow [lindex [glob -nocomplain $spef_dir/slow*.spef] 0]
-set spef_fast [lindex [glob -nocomplain $spef_dir/fast*.spef] 0]
-if {$spef_slow ne "" && $spef_fast ne ""} {
-  puts "eco: parasitics from $spef_slow and $spef_fast"
-  read_spef -corner slow $spef_slow
-  read_spef -corner fast $spef_fast
-} else {
-  puts "eco: no sign-off parasitics, extracting with the platform's rules"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
+# Extract the routed wires with the platform's rules. Parasitics kept from an earlier
+# sign-off run belong to another layout, and a rebuild must not depend on them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 
@@ -55,8 +59,13 @@ global_route -start_incremental
 # Give the resizer wire estimates on the global routes, since a routed net carries no
 # estimate and new buffers cannot be judged without one
 estimate_parasitics -global_routing
+
+# The shift session repairs the design too, because nets that the functional case analysis
+# holds constant drive the scan logic there (eco-1 left one driver with a fanout of 16).
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {$eco_mode eq "flow"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -113,10 +122,15 @@ if {$antenna_count > 0} {
 # Report the result on the new wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set handle [open $stage_dir/eco.rpt w]
+set handle [open $stage_dir/eco_$eco_mode.rpt w]
+puts $handle "session $eco_mode"
 puts $handle "instances changed $changed_count"
 puts $handle "nets routed again [dict size $touched_nets]"
 puts $handle [format "setup slack after the ECO %.3f ns" [sta::worst_slack -max]]
 puts $handle [format "hold slack after the ECO %.3f ns" [sta::worst_slack -min]]
 close $handle
-save_stage eco
+if {$eco_mode eq "flow"} {
+  write_db $stage_dir/eco_flow.odb
+} else {
+  save_stage eco
+}
