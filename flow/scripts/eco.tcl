@@ -39,13 +39,6 @@ set_false_path -to [get_ports {out_data[*] out_valid}]
 # Name nets apart from instances, as the finished database that sign-off extracted does
 puts "eco: renamed [rename_nets_apart] nets that shared a name with an instance"
 
-# Extract the routed wires with the platform's rules. Parasitics kept from an earlier
-# sign-off run belong to another layout, and a rebuild must not depend on them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-
 # Note every instance's master and place, to find what the repair touches
 array set before {}
 foreach inst [$block getInsts] {
@@ -59,6 +52,8 @@ global_route -start_incremental
 # Give the resizer wire estimates on the global routes, since a routed net carries no
 # estimate and new buffers cannot be judged without one
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # The shift session repairs the design too, because nets that the functional case analysis
 # holds constant drive the scan logic there (eco-1 left one driver with a fanout of 16).
@@ -119,6 +114,14 @@ if {$antenna_count > 0} {
   error "the ECO left $antenna_count antenna nets"
 }
 
+# Save the routed result ahead of extraction. The extractor reorders the wires, which the
+# detailed router then reads as non-orthogonal segments (DRT-1010) in a later session.
+if {$eco_mode eq "flow"} {
+  write_db $stage_dir/eco_flow.odb
+} else {
+  save_stage eco
+}
+
 # Report the result on the new wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -129,8 +132,3 @@ puts $handle "nets routed again [dict size $touched_nets]"
 puts $handle [format "setup slack after the ECO %.3f ns" [sta::worst_slack -max]]
 puts $handle [format "hold slack after the ECO %.3f ns" [sta::worst_slack -min]]
 close $handle
-if {$eco_mode eq "flow"} {
-  write_db $stage_dir/eco_flow.odb
-} else {
-  save_stage eco
-}
