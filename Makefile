@@ -52,10 +52,12 @@ $(SYNTH_DIR)/units.txt: $(RTL) design.json flow/synth_units.tcl
 early: $(SYNTH_DIR)/$(DESIGN).v
 	$(SIGNOFF) --early $< --out build/constraints/early
 
-# Full sign-off from a clean build, then the project's own checks
-signoff: finish
-	$(SIGNOFF)
-	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) &&) true
+# Full sign-off from a clean build, after the ECO on sign-off's parasitics, then the
+# project's own checks on the same layout
+signoff: eco-signoff
+	$(SIGNOFF) -D layout=$(ECO_BUILD)
+	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) FINAL_ODB=$(ECO_FINAL_DB) \
+	  FINAL_GDS=$(ECO_BUILD)/final/$(DESIGN).gds FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v &&) true
 
 # Landing checks
 ci:

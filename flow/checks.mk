@@ -113,3 +113,7 @@ check-tm2-bad:
 	then echo "check-tm2-bad: the check passed lines 4 um apart"; exit 1; fi
 	diff tests/cases/tm2_bad.expected $(CHECKS_DIR)/tm2_bad/report.txt
 	@echo "check-tm2-bad: the check found exactly the two close pairs"
+
+# Small picture of the finished layout for the run records
+layout-picture: $(FINAL_ODB)
+	PICTURE_DB=$(FINAL_ODB) PICTURE_FILE=runs/final_layout.png $(CHECK_OPENROAD) tools/layout_picture.tcl

@@ -75,3 +75,23 @@ check-floorplan-bad: $(PLACE_DB)
 	    || { echo "check-floorplan-bad: no failure for '$$pattern'"; exit 1; }; \
 	done < tests/cases/floorplan_bad.expected
 	@echo "check-floorplan-bad: the check failed on every broken target"
+
+# Timing ECO on sign-off's own parasitics of the finished layout, and the layout it gives.
+# Sign-off's extraction reads long nets up to 2 ns slower than the flow's, so the last
+# repair works on its figures.
+ECO_BUILD = build/$(DESIGN)_eco
+ECO_PARASITICS = build/signoff/parasitics_pass1
+ECO_STAGE = BUILD_DIR=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) openroad -exit -no_init -threads $(shell echo $$(( $(NUM_CORES) < 8 ? $(NUM_CORES) : 8 )))
+ECO_FINAL_DB = $(ECO_BUILD)/final/$(DESIGN).odb
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FINAL_DB)
+
+$(ECO_BUILD)/eco/eco.odb: $(FINAL_DB) flow/scripts/eco_signoff.tcl $(COMMON_TCL)
+	signoff run $(CONFIG) --only parasitics --out $(ECO_PARASITICS)
+	mkdir -p $(@D)
+	ECO_SOURCE_DB=$(FINAL_DB) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics $(ECO_STAGE) -log $(@D)/eco.log flow/scripts/eco_signoff.tcl
+
+$(ECO_FINAL_DB): $(ECO_BUILD)/eco/eco.odb flow/scripts/finish.tcl $(COMMON_TCL)
+	mkdir -p $(@D)
+	$(ECO_STAGE) -log $(@D)/finish.log flow/scripts/finish.tcl

@@ -2,10 +2,14 @@ include = "signoff/bpm_chip.limits.toml"
 design = "design.json"
 patience = 6
 
+# The layout to judge: the flow's own, or the sign-off ECO's with -D layout=build/bpm_chip_eco
+[vars]
+layout = "build/bpm_chip"
+
 [files]
 synth = "build/bpm_chip/synth/bpm_chip.v"
-odb = "build/bpm_chip/final/bpm_chip.odb"
-gds = "build/bpm_chip/final/bpm_chip.gds"
+odb = "$layout/final/bpm_chip.odb"
+gds = "$layout/final/bpm_chip.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
