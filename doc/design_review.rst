@@ -199,3 +199,39 @@ same cases.
        to the next turn (worst case 661 cycles).
      - bench ``+test=marker`` (markers early by 1 to 9, a write moved across
        the restart, writes to entry 400 swept across it)
+
+Layout results
+--------------
+
+The findings that need a layout were judged on the second full layout pass
+(run ``full-2``, described in the run records), with the complete sign-off run
+and the project's own checks on its finished layout. The timing findings were
+judged again on the layout of the sign-off ECO that followed (run ``eco-2``),
+with sign-off's timing checks alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - id
+     - result
+   * - R2, R8
+     - The workload draws 67.7 mW and MBIST 51.4 mW on the final netlist at the
+       typical corner, so sign-off power and IR use the workload. At 1.25
+       times each, the own script reads at most 0.682% of static drop (VSS,
+       workload) and 32.6% of the allowed current density (TopVia1). Sign-off's
+       power and ir checks pass.
+   * - R3
+     - The MBIST run passes on the final netlist with the ``BIST_EN`` rule: 10
+       changes a macro, no enable within two cycles of one.
+   * - R6
+     - Hold on ``adc_*`` missed at the slow corner by up to 0.015 ns in
+       ``full-2`` (``adc_b[11]``, ``adc_a[2]``) and passed at the fast corner.
+       In ``eco-2`` hold passes in every mode and corner, by 0.049 ns at
+       least.
+   * - R7
+     - Hold on the macro data and mask pins passes at the slow and fast corners.
+   * - S3
+     - Shift mode is timed with ``scan_en`` free. Setup passes in both runs.
+       Hold missed by 0.084 ns at the slow corner in ``full-2`` on one MBIST
+       path that func mode shares, and passes in ``eco-2``.

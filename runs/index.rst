@@ -47,7 +47,7 @@ table.
      - density and slot rules, see record
      - 51,784 cells synthesized
    * - ``eco-1``
-     - e1b7232 (RTL), this commit (scripts)
+     - e1b7232 (RTL), 67050fb (scripts)
      - ECO and finishing, timing sign-off only
      - -2.10 (func, slow)
      - -11.9
@@ -56,6 +56,26 @@ table.
      - not run
      - 51,784 cells synthesized, 93 + 45 cells added
 
+   * - ``full-2``
+     - e1b7232 (RTL), e49c94f (scripts)
+     - GDS, complete sign-off
+     - -2.08 (func, slow)
+     - -18.65
+     - -0.084 (slow), -0.016 (fast)
+     - 0
+     - see record
+     - 36.2% at placement; 227 antenna diodes
+
+   * - ``eco-2``
+     - e1b7232 (RTL), 4700691 (scripts)
+     - sign-off ECO and finishing, timing sign-off only
+     - +0.327 (func, slow)
+     - 0
+     - +0.049 (fast), +0.127 (slow)
+     - 0
+     - not run
+     - 45 cells sized up, 24 hold and 8 repair buffers
+
 Records
 -------
 
@@ -63,3 +83,4 @@ Records
 * *First placement* (``place_g16.rst``)
 * *First full pass* (``first_full_pass.rst``)
 * *Timing ECO on the first full pass* (``eco_first_pass.rst``)
+* *Second full pass* (``second_full_pass.rst``)

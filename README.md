@@ -13,34 +13,39 @@ macros and about 52,000 standard cells.
 
 ## Status
 
-The design is **not signed off**. The first full pass (run `full-1`: RTL of
-commit e1b7232, stage scripts of commit c81ccd9) went through every stage to a
-GDS with seal ring and fill, and the complete `signoff` run on it passed
-every check except setup and hold slack and the slew and capacitance limits,
-which long routed nets miss, and DRC reported fill-density and slot rules. A
-timing ECO on the routed database (run `eco-1`) halved the setup miss. Open items stand in `signoff/pending` with
-their figures. The design has one level, so no flat-timing script is needed. The RTL is
-frozen at commit e1b7232.
+The design is **not signed off**. The second full pass (run `full-2`: RTL of
+commit e1b7232, stage scripts of commit e49c94f) rebuilt the layout from
+placement with a corrected clock tree, repair on global routes and a
+two-session timing ECO. The complete `signoff` run on it passed every check
+that had reported when these figures were written, except setup and hold
+slack, slew and capacitance; its DRC and LVS were still running. A last
+timing ECO on sign-off's own parasitics (run `eco-2`, scripts of commit
+4700691, `make eco-signoff`) then met setup and hold in every mode and corner,
+judged by sign-off's timing checks alone. Open items stand in
+`signoff/pending` with their figures. The design has one level, so no
+flat-timing script is needed. The RTL is frozen at commit e1b7232.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow corner with 5% OCV, every mode | 0 ns | -2.10 ns after the timing ECO (13 endpoints; -4.19 ns before it) | `eco-1` (timing only), `full-1` |
-| hold, slow and fast corners, every mode | 0 ns | -0.11 ns at slow, -0.02 ns at fast after the ECO | `eco-1` |
-| setup and hold uncertainty | 0.34 ns, 50 ps | in every mode's constraints; sign-off `sdc` passes | `full-1` |
-| core utilization of the free area | at most 54% | 36.1% at placement | `g16-place` |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.654% VDD, 0.682% VSS (workload, 67.7 mW, the larger) | `full-1`, `make check-ir` |
-| DC current density at 1.25 x peak | at most 70% of the LEF limit | 32.6% of that allowance at worst (TopVia1) | `full-1`, `make check-ir` |
+| setup, slow corner with 5% OCV, every mode | 0 ns | +0.327 ns (-2.08 ns before the sign-off ECO) | `eco-2` (timing only), `full-2` |
+| hold, slow, typical and fast corners, every mode | 0 ns | +0.049 ns at fast, +0.127 ns at slow | `eco-2` (timing only) |
+| setup and hold uncertainty | 0.34 ns, 50 ps | in every mode's constraints; sign-off `sdc` passes | `full-2`, `eco-2` |
+| core utilization of the free area | at most 54% | 36.2% at placement | `full-2` |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.654% VDD, 0.682% VSS (workload, 67.7 mW, the larger; MBIST 51.4 mW) | `full-2`, `make check-ir` |
+| DC current density at 1.25 x peak | at most 70% of the LEF limit | 32.6% of that allowance at worst (TopVia1) | `full-2`, `make check-ir` |
 | throughput | one bucket a cycle | 100% | bench `+test=workload` |
-| size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16; planned size corrected | `full-1` synthesis |
+| size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16; planned size corrected | synthesis |
 
-Closed: function (bench, coverage 100%, mutants 30 of 30 and 20 of 20,
-gate-level simulation), equivalence and RTL match, structure, crossings,
-placement, macros, grid, routing, antennas, LVS, power and IR, constraints in
-all three modes, and the own checks (scan flush, four-state, IR and current
-density, TopMetal2 spacing, MBIST on gates, floorplan). Open: setup, hold,
-slew, capacitance and one fanout (`eco-1`), the DRC density and slot rules
-(`full-1`), and the pad-type question on `spi_miso` described in the run
-record. The DRC of `full-1` had not finished when these figures were written.
+Closed in `full-2`: function (bench, coverage 100%, mutants, gate-level
+simulation), equivalence and RTL match, structure, crossings, placement,
+macros, grid, routing, antennas, parasitics, power and IR, constraints in all
+three modes, and the own checks (scan flush, four-state, IR and current
+density, TopMetal2 spacing, MBIST on gates, floorplan). Closed in `eco-2`,
+on timing alone: setup and hold. Open: slew on long nets and SRAM address
+pins, capacitance (one logic net class and the `spi_miso` pad, whose kit
+tables end at 10 pF), and DRC and LVS of `full-2`, which had not finished.
+The kit's fill-density deck passes on `full-2`. The run record
+`runs/second_full_pass.rst` gives the causes and the next steps.
 
 ## Tools
 
@@ -57,8 +62,9 @@ record. The DRC of `full-1` had not finished when these figures were written.
 | `make synth` | synthesis into `build/bpm_chip/synth` |
 | `make place` | floorplan, scan replacement, power grid and placement |
 | `make route`, `make eco`, `make finish` | clock tree and routing, the timing ECO, and the GDS with the hand-off views |
+| `make eco-signoff` | a last timing ECO on sign-off's own parasitics of the finished layout, finished again under `build/bpm_chip_eco` |
 | `make checks` | the project's own checks; `make checks-bad` shows each failing on its bad input |
-| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | every stage to GDS and the sign-off ECO, then the sign-off command and the project's own checks on that layout |
 
 The test command is `make ci`. Build outputs go to `build/`, which you can
 make a link to a cache folder.
