@@ -88,14 +88,19 @@ grow.
 Sign-off
 --------
 
-Every check but drc, lvs and record had reported when this section was
-written:
+Every check but drc and record had reported when this section was written.
+LVS passed (25 of 25 items, in 2,504 s). Of the DRC decks, density, front,
+wells, back and five of the six extra-rule decks had ended: the back-end deck
+reports only the seal-ring pads' Pad.fR markers, which sign-off notes and does
+not count, and the others report no marker. The extra-rule deck of the
+front-end fill rules was still running after an hour.
 
 ::
 
     PASS  lock, design, size, bench, placement, structure, antenna, grid,
           equiv, crossings, parasitics, coverage, macros, corners, mutants,
-          constrained, exceptions, clocks, sdc, gatesim, power, routing, ir
+          constrained, exceptions, clocks, sdc, gatesim, power, routing, ir,
+          rtl, lvs
     FAIL  electrical   10 of 29 items passed
       fail slew/func/slow_1p08V_125C: 115 pins over; worst _83135_/D 5.013 ns (at most 2.507)
       fail capacitance/func/slow_1p08V_125C: 45 pins over; worst u_pad_spi_miso/pad
@@ -183,7 +188,10 @@ slow corner. It placed no buffer, because a buffer on a routed net has no
 wire of its own until the router lays it. Timing was judged with
 ``signoff run signoff/bpm_chip.toml -D layout=build/bpm_chip_eco --only
 parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,placement,antenna``.
-DRC, LVS, power, IR and the own checks were not run on ``eco-2``.
+DRC, LVS, power and IR of sign-off were not run on ``eco-2``. The own checks
+ran on its layout and netlist and passed: scan flush, four-state, MBIST with
+the ``BIST_EN`` rule, IR and current density (0.682% and 32.6% at worst, as in
+``full-2``) and TopMetal2 spacing.
 
 .. list-table::
    :header-rows: 1

@@ -17,8 +17,9 @@ The design is **not signed off**. The second full pass (run `full-2`: RTL of
 commit e1b7232, stage scripts of commit e49c94f) rebuilt the layout from
 placement with a corrected clock tree, repair on global routes and a
 two-session timing ECO. The complete `signoff` run on it passed every check
-that had reported when these figures were written, except setup and hold
-slack, slew and capacitance; its DRC and LVS were still running. A last
+that had reported when these figures were written, LVS included, except setup
+and hold slack, slew and capacitance; one of its DRC decks (the front-end
+extra rules) was still running, and every other deck was clean. A last
 timing ECO on sign-off's own parasitics (run `eco-2`, scripts of commit
 4700691, `make eco-signoff`) then met setup and hold in every mode and corner,
 judged by sign-off's timing checks alone. Open items stand in
@@ -38,13 +39,13 @@ flat-timing script is needed. The RTL is frozen at commit e1b7232.
 
 Closed in `full-2`: function (bench, coverage 100%, mutants, gate-level
 simulation), equivalence and RTL match, structure, crossings, placement,
-macros, grid, routing, antennas, parasitics, power and IR, constraints in all
-three modes, and the own checks (scan flush, four-state, IR and current
+macros, grid, routing, antennas, parasitics, power and IR, LVS, constraints in
+all three modes, and the own checks (scan flush, four-state, IR and current
 density, TopMetal2 spacing, MBIST on gates, floorplan). Closed in `eco-2`,
 on timing alone: setup and hold. Open: slew on long nets and SRAM address
-pins, capacitance (one logic net class and the `spi_miso` pad, whose kit
-tables end at 10 pF), and DRC and LVS of `full-2`, which had not finished.
-The kit's fill-density deck passes on `full-2`. The run record
+pins, capacitance (long logic nets and the `spi_miso` pad, whose kit tables
+end at 10 pF), and the one DRC deck of `full-2` that had not finished. The
+own checks also pass on the `eco-2` layout. The run record
 `runs/second_full_pass.rst` gives the causes and the next steps.
 
 ## Tools
