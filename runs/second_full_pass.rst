@@ -2,10 +2,10 @@ Second full pass
 ================
 
 ``full-2`` rebuilt the layout from the placed database of the frozen RTL
-(commit e1b7232) with the stage scripts of commit c675322: clock tree,
+(commit e1b7232) with the stage scripts of commit e49c94f: clock tree,
 routing, a two-session timing ECO and finishing. It answers the causes that
 ``full-1`` and ``eco-1`` left open. The sign-off figures below come from
-``signoff run signoff/bpm_chip.toml -j 14 --record`` on its finished layout.
+``signoff run signoff/bpm_chip.toml -j 12 --record`` on its finished layout.
 
 .. image:: final_layout.png
 
@@ -46,12 +46,15 @@ see neither the 0.11 ns hold miss on ``trigger`` in shift mode nor a net of
 fanout 16 that only shift mode drives. The ECO now runs a second session in
 the shift constraints (4 buffers, 2 hold cells).
 
-*Minimum metal area.* The complete DRC of the ``eco-1`` GDS, run while this
-pass was built, found 57,135 landings between stacked vias under the kit's
-0.144 um2 on Metal2 to Metal4. The detailed router lays these bare, with
-no marker of its own. The fill script now stretches each landing where the
-spacing allows. Its density and slit changes are described in the commit of
-the script.
+*Fill, slits and minimum area.* The complete DRC of the ``eco-1`` GDS, run
+while this pass was built, found density markers (M2Fil.h 5, M3Fil.h 2,
+AFil.g2, GFil.g, M2.j), Slt.c on the wide top straps (TopMetal1 3, TopMetal2
+7) and 57,135 bare landings between stacked vias under the kit's 0.144 um2 on
+Metal2 to Metal4. The fill now uses a larger front-end tile, metal bars and
+cut pieces in the channels between wires, and draws slits in every top strap
+wider than 30 um. It also stretches any landing under the minimum area where
+the spacing allows. The cause of the bare landings lay in the ECO, as the note
+below the flow table explains, and on ``full-2`` the fill found none to stretch.
 
 Flow
 ----
@@ -76,9 +79,11 @@ Flow
    * - ECO, shift session
      - 11 instances changed, 14 nets routed again; 0.051 ns hold
 
-The first ECO run of this pass stopped in detailed routing with DRT-1010
-(non-orthogonal wires): the session had extracted the routed wires before the
-repair, and the extraction reorders them. The ECO now reports its starting
+Two ECO runs of this pass stopped before the one above. The first failed on
+a Tcl error because its script was edited while it ran. The second stopped in
+detailed routing with DRT-1010 (non-orthogonal wires): the session had
+extracted the routed wires before the repair, and the extraction reorders
+them. The ECO now reports its starting
 slack on global-route estimates and saves each session's database ahead of
 its closing extraction. The same cause explains the landings of ``eco-1``:
 extraction drops the router's minimum-area patches, and ``eco-1`` saved its
