@@ -220,7 +220,8 @@ with sign-off's timing checks alone.
        typical corner, so sign-off power and IR use the workload. At 1.25
        times each, the own script reads at most 0.682% of static drop (VSS,
        workload) and 32.6% of the allowed current density (TopVia1). Sign-off's
-       power and ir checks pass.
+       power check reads 93.2 mW for the workload, and its ir check passes at
+       0.48%. The two power figures were not reconciled.
    * - R3
      - The MBIST run passes on the final netlist with the ``BIST_EN`` rule: 10
        changes a macro, no enable within two cycles of one.

@@ -63,7 +63,7 @@ table.
      - -18.65
      - -0.084 (slow), -0.016 (fast)
      - 0
-     - see record
+     - 0 counted (946 Pad.fR inside pad cells)
      - 36.2% at placement; 227 antenna diodes
 
    * - ``eco-2``

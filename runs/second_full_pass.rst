@@ -93,19 +93,34 @@ grow.
 Sign-off
 --------
 
-Every check but drc and record had reported when this section was written.
-LVS passed (25 of 25 items, in 2,504 s). Of the DRC decks, density, front,
-wells, back and five of the six extra-rule decks had ended: the back-end deck
-reports only the seal-ring pads' Pad.fR markers, which sign-off notes and does
-not count, and the others report no marker. The extra-rule deck of the
-front-end fill rules was still running after an hour.
+The run took 101 minutes on 12 jobs and ended with these lines. DRC passed
+on every deck, 863 rules and the density deck: the only markers are the 946
+Pad.fR markers inside the pad cells, which sign-off does not count. drc
+failed only on the pending row of the fill, which nothing failed under any
+more. electrical failed in the same way on the fanout row, besides its slew
+and capacitance misses, which the pending list holds. The record check wrote
+the run's 16 figures to ``runs/signoff.csv``.
+
+::
+
+    PASS  lvs          25 of 25 items passed, 2504 s
+    FAIL  drc          3 of 4 items passed, 6068 s
+      fail pending/rule/*: nothing fails under the pending row bpm_chip:drc:rule/*: remove the row
+      note: not counted: 946 markers inside black boxes, where a bond pad meets its I/O cell
+    PASS  power        4 of 4 items passed, 913 s
+    PASS  ir           2 of 2 items passed, 1317 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL bpm_chip (not signed off): 26 passed; failed: drc, electrical; open: slack
+
+In its report, power reads 93.22 mW on the run ``test=workload`` in func mode
+at the typical corner, and ir reads 0.48092% on VDD and 0.45875% on VSS
+(at most 1.6%). The other groups:
 
 ::
 
     PASS  lock, design, size, bench, placement, structure, antenna, grid,
           equiv, crossings, parasitics, coverage, macros, corners, mutants,
-          constrained, exceptions, clocks, sdc, gatesim, power, routing, ir,
-          rtl, lvs
+          constrained, exceptions, clocks, sdc, gatesim, routing, rtl
     FAIL  electrical   10 of 29 items passed
       fail slew/func/slow_1p08V_125C: 115 pins over; worst _83135_/D 5.013 ns (at most 2.507)
       fail capacitance/func/slow_1p08V_125C: 45 pins over; worst u_pad_spi_miso/pad
@@ -123,12 +138,17 @@ front-end fill rules was still running after an hour.
       fail hold/func/fast_1p32V_m40C: -0.016122 ns, u_core.u_stream.out_valid to
         u_core.u_position.scale_sum_8[0][24] (SCD); 2 of 12420 endpoints miss
 
-The fanout row was removed from the pending list, since the shift session
-repaired that net. The own checks ran on the same layout and passed: scan
-flush through the four chains and one capture, four-state after reset on RTL
+The fanout and DRC rows were removed from the pending list. The own checks
+ran on the same layout and passed: scan flush through the four chains and one capture, four-state after reset on RTL
 and netlist, MBIST on the netlist with the ``BIST_EN`` rule, IR and current
 density at 1.25 times both workloads (0.682% drop at worst, 32.6% of the
 allowed current density), and TopMetal2 spacing (no place under 5 um).
+
+The own IR script takes its power from the gate-level bench's activity and
+reads 67.7 mW for the workload, where sign-off's power check reads 93.2 mW on
+the same workload at the same corner. The two were not reconciled in this
+pass. Scaled to sign-off's power, the drop at 1.25 times is about 0.6%, still
+well inside the 2% target, and sign-off's own ir check passes at 0.48%.
 
 .. list-table::
    :header-rows: 1

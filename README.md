@@ -16,10 +16,10 @@ macros and about 52,000 standard cells.
 The design is **not signed off**. The second full pass (run `full-2`: RTL of
 commit e1b7232, stage scripts of commit e49c94f) rebuilt the layout from
 placement with a corrected clock tree, repair on global routes and a
-two-session timing ECO. The complete `signoff` run on it passed every check
-that had reported when these figures were written, LVS included, except setup
-and hold slack, slew and capacitance; one of its DRC decks (the front-end
-extra rules) was still running, and every other deck was clean. A last
+two-session timing ECO. The complete `signoff` run on it passed every check,
+DRC and LVS included, except setup and hold slack, slew and capacitance (its
+verdict line also lists drc and electrical for two pending rows that nothing
+failed under any more, since removed). A last
 timing ECO on sign-off's own parasitics (run `eco-2`, scripts of commit
 4700691, `make eco-signoff`) then met setup and hold in every mode and corner,
 judged by sign-off's timing checks alone. Open items stand in
@@ -32,20 +32,21 @@ flat-timing script is needed. The RTL is frozen at commit e1b7232.
 | hold, slow, typical and fast corners, every mode | 0 ns | +0.049 ns at fast, +0.127 ns at slow | `eco-2` (timing only) |
 | setup and hold uncertainty | 0.34 ns, 50 ps | in every mode's constraints; sign-off `sdc` passes | `full-2`, `eco-2` |
 | core utilization of the free area | at most 54% | 36.2% at placement | `full-2` |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.654% VDD, 0.682% VSS (workload, 67.7 mW, the larger; MBIST 51.4 mW) | `full-2`, `make check-ir` |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.654% VDD, 0.682% VSS at 1.25 x the own script's 67.7 mW (workload, the larger; MBIST 51.4 mW); sign-off reads 93.2 mW and 0.48% at 1 x | `full-2`, `make check-ir` |
 | DC current density at 1.25 x peak | at most 70% of the LEF limit | 32.6% of that allowance at worst (TopVia1) | `full-2`, `make check-ir` |
 | throughput | one bucket a cycle | 100% | bench `+test=workload` |
 | size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16; planned size corrected | synthesis |
 
 Closed in `full-2`: function (bench, coverage 100%, mutants, gate-level
 simulation), equivalence and RTL match, structure, crossings, placement,
-macros, grid, routing, antennas, parasitics, power and IR, LVS, constraints in
-all three modes, and the own checks (scan flush, four-state, IR and current
+macros, grid, routing, antennas, parasitics, power and IR, DRC, LVS,
+constraints in all three modes, and the own checks (scan flush, four-state, IR and current
 density, TopMetal2 spacing, MBIST on gates, floorplan). Closed in `eco-2`,
 on timing alone: setup and hold. Open: slew on long nets and SRAM address
-pins, capacitance (long logic nets and the `spi_miso` pad, whose kit tables
-end at 10 pF), and the one DRC deck of `full-2` that had not finished. The
-own checks also pass on the `eco-2` layout. The run record
+pins, and capacitance (long logic nets and the `spi_miso` pad, whose kit
+tables end at 10 pF). The own checks also pass on the `eco-2` layout. The own
+IR script's power (67.7 mW from the gate-level bench) and sign-off's (93.2 mW)
+differ and were not reconciled; both drops lie well inside the target. The run record
 `runs/second_full_pass.rst` gives the causes and the next steps.
 
 ## Tools
