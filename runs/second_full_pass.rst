@@ -240,6 +240,12 @@ the ``BIST_EN`` rule, IR and current density (0.682% and 32.6% at worst, as in
      - 45, worst logic net 402 fF
      - 36, worst logic net 381 fF
 
+The setup and hold figures of ``runs/signoff.csv`` were then renewed from
+this layout with ``signoff run signoff/bpm_chip.toml -D layout=build/bpm_chip_eco
+--only parasitics,corners,slack --record`` (slack 63 of 63 items passed,
+setup +0.32691 ns, hold +0.048981 ns). Its other figures are those of
+``full-2``.
+
 Slew and capacitance stay open on the long nets that the ECO could not
 buffer, and on the SRAM address pins, whose drivers stand far from the
 macros (``u_gain_a`` ``A_ADDR[8]`` at 0.75 ns against 0.476 ns at the typical
