@@ -22,7 +22,8 @@ verdict line also lists drc and electrical for two pending rows that nothing
 failed under any more, since removed). A last
 timing ECO on sign-off's own parasitics (run `eco-2`, scripts of commit
 4700691, `make eco-signoff`) then met setup and hold in every mode and corner,
-judged by sign-off's timing checks alone. Open items stand in
+judged by sign-off's timing checks alone; its layout has not been through
+DRC, LVS or power sign-off. Open items stand in
 `signoff/pending` with their figures. The design has one level, so no
 flat-timing script is needed. The RTL is frozen at commit e1b7232.
 
@@ -35,7 +36,7 @@ flat-timing script is needed. The RTL is frozen at commit e1b7232.
 | static IR drop at 1.25 x peak power | at most 2% per rail | 0.654% VDD, 0.682% VSS at 1.25 x the own script's 67.7 mW (workload, the larger; MBIST 51.4 mW); sign-off reads 93.2 mW and 0.48% at 1 x | `full-2`, `make check-ir` |
 | DC current density at 1.25 x peak | at most 70% of the LEF limit | 32.6% of that allowance at worst (TopVia1) | `full-2`, `make check-ir` |
 | throughput | one bucket a cycle | 100% | bench `+test=workload` |
-| size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16; planned size corrected | synthesis |
+| size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | synthesis, `full-2` |
 
 Closed in `full-2`: function (bench, coverage 100%, mutants, gate-level
 simulation), equivalence and RTL match, structure, crossings, placement,
