@@ -34,109 +34,185 @@ read_spef -corner typ [lindex [glob $spef_dir/typ*.spef] 0]
 report_worst_slack -max
 report_worst_slack -min
 
-# Note every instance's master and place, to find what the repair touches
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Note every instance's master and place, to find what a repair touches
+proc note_instances {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
 }
 
-# Repair slew, capacitance and fanout, then setup, then hold, on the routed design
+set board_pad_pins {u_pad_clk_out/pad u_pad_out_valid/pad g_out*u_pad_data/pad u_pad_spi_miso/pad}
+
+# The drivers of the pins over their slew or capacitance limit, from a report written here.
+# Returns the number of such pins and the drivers' names.
+proc violating_drivers {violation_report} {
+  tee -file $violation_report -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set handle [open $violation_report]
+  set drivers {}
+  set pins 0
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    # The output pads' board load lies above their Liberty limits but inside their delay
+    # tables; the sign-off configuration lists these pins under its macro pins
+    set board_pad 0
+    foreach pattern $::board_pad_pins {
+      if {[string match $pattern $pin_name]} {
+        set board_pad 1
+      }
+    }
+    if {$board_pad} {
+      continue
+    }
+    incr pins
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "$violation_report names $pin_name, which is no pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $handle
+  return [list $pins [dict keys $drivers]]
+}
+
+# Size up those drivers. On routed nets repair_design neither buffers nor always sizes: on
+# full-3 it left buf_1 repair buffers driving 830 um hops of the MBIST collar nets at up to
+# 363 fF against 300 fF.
+proc size_up {drivers} {
+  set sized 0
+  foreach name $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    set done 0
+    if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family strength]} {
+      foreach larger {8 4 2} {
+        if {$larger > $strength && [get_lib_cells -quiet */${family}_$larger] ne ""} {
+          puts "eco: $name $master to ${family}_$larger"
+          replace_cell $name ${family}_$larger
+          incr sized
+          set done 1
+          break
+        }
+      }
+    }
+    if {!$done} {
+      puts "eco: $name ($master) drives a pin over its limit and has no larger size"
+    }
+  }
+  puts "eco: [llength $drivers] drivers of pins over a slew or capacitance limit, $sized sized up"
+}
+
+# Legalize, drop the wires of every net on a new, resized or moved instance, route those
+# nets again, fill the rows, join the supplies and repair the antennas that the new wires
+# break, as the routing stage does
+proc route_changes {before} {
+  global filler_cells stage_dir
+  set block [ord::get_db_block]
+  detailed_placement
+  check_placement
+  set touched_nets {}
+  set changed_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed_count
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed_count instances changed, [dict size $touched_nets] nets to route again"
+
+  global_route -end_incremental
+  detailed_route -droute_end_iter 20 -verbose 1
+  filler_placement $filler_cells
+  global_connect
+
+  set round 0
+  while {[set antenna_count [check_antennas]] > 0 && $round < 3} {
+    incr round
+    puts "eco: antenna repair round $round, $antenna_count nets"
+    remove_fillers
+    repair_antennas -iterations 5 -ratio_margin 30
+    filler_placement $filler_cells
+    check_placement
+    global_connect
+    detailed_route -droute_end_iter 20 -verbose 1
+  }
+  puts "eco: antenna violations (nets) $antenna_count"
+  if {$antenna_count > 0} {
+    write_db $stage_dir/eco_failed.odb
+    error "the ECO left $antenna_count antenna nets"
+  }
+  return [list $changed_count [dict size $touched_nets]]
+}
+
+# First pass on sign-off's parasitics: slew and capacitance, then setup by sizing and pin
+# swaps, since new buffers on a routed net get no wire of their own until the router lays
+# it, then hold
+set before [note_instances]
 remove_fillers
 global_route -start_incremental
-
-# Repair on the sign-off parasitics. Slew and capacitance first, then setup by sizing and pin
-# swaps, since new buffers on a routed net get no wire of their own until the router lays it.
 repair_design
-
-# Size up the drivers of the pins that repair_design left over their slew or capacitance
-# limit. On routed nets it neither buffers nor always sizes: on full-3 it left buf_1 repair
-# buffers driving 830 um hops of the MBIST collar nets at up to 363 fF against 300 fF.
-set violation_report $stage_dir/electrical_before.rpt
-tee -file $violation_report -quiet {report_check_types -max_slew -max_capacitance -violators}
-set handle [open $violation_report]
-set drivers {}
-foreach line [split [read $handle] "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-  }
-}
-close $handle
-set sized 0
-foreach name [dict keys $drivers] {
-  set master [get_property [get_cells $name] ref_name]
-  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family strength]} {
-    continue
-  }
-  foreach larger {8 4 2} {
-    if {$larger > $strength && [get_lib_cells -quiet */${family}_$larger] ne ""} {
-      puts "eco: $name $master to ${family}_$larger"
-      replace_cell $name ${family}_$larger
-      incr sized
-      break
-    }
-  }
-}
-puts "eco: $sized drivers over a slew or capacitance limit sized up"
+lassign [violating_drivers $stage_dir/electrical_before.rpt] pins drivers
+size_up $drivers
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
+lassign [route_changes $before] changed_count routed_count
+puts "eco: pass 1, instances changed $changed_count, nets routed again $routed_count"
 
-# Drop the wires of every net on a new, resized or moved instance, so the router redoes them
-set touched_nets {}
-set changed_count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[info exists before($name)] && $before($name) eq $now} {
-    continue
+# Check the routed result on the flow's extraction, which equals sign-off's (the parasitics
+# agreement record in runs/), and repair again where the new wires left a pin over its limit
+# or where the sizing itself loaded a driver too much. On eco-4 one such pin was left
+# (u_gain_a B_MEN, 0.609 ns against 0.595 ns at slow) and took a further ECO run.
+set max_passes 4
+for {set pass 1} {1} {incr pass} {
+  extract_corner_parasitics $stage_dir/check_$pass {slow fast typ}
+  report_worst_slack -max
+  report_worst_slack -min
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  lassign [violating_drivers $stage_dir/electrical_after_$pass.rpt] pins drivers
+  puts [format "eco: check after pass %d: %d pins over a slew or capacitance limit, setup %.3f ns, hold %.3f ns" \
+    $pass $pins $setup_slack $hold_slack]
+  if {$pins == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+    break
   }
-  incr changed_count
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
-    }
+  if {$pass == $max_passes} {
+    puts "eco: WARNING: $pins pins over a limit, setup $setup_slack ns and hold $hold_slack ns after $pass passes; sign-off judges what is left"
+    break
   }
-}
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed_count instances changed, [dict size $touched_nets] nets to route again"
-
-# Route the touched nets again, then fill the rows and join the supplies
-global_route -end_incremental
-detailed_route -droute_end_iter 20 -verbose 1
-filler_placement $filler_cells
-global_connect
-
-# Repair the antennas that the new wires break, as the routing stage does
-set round 0
-while {[set antenna_count [check_antennas]] > 0 && $round < 3} {
-  incr round
-  puts "eco: antenna repair round $round, $antenna_count nets"
+  set before [note_instances]
   remove_fillers
-  repair_antennas -iterations 5 -ratio_margin 30
-  filler_placement $filler_cells
-  check_placement
-  global_connect
-  detailed_route -droute_end_iter 20 -verbose 1
-}
-puts "eco: antenna violations (nets) $antenna_count"
-if {$antenna_count > 0} {
-  write_db $stage_dir/eco_failed.odb
-  error "the ECO left $antenna_count antenna nets"
+  global_route -start_incremental
+  size_up $drivers
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  lassign [route_changes $before] changed_count routed_count
+  puts "eco: pass [expr {$pass + 1}], instances changed $changed_count, nets routed again $routed_count"
+  if {$changed_count == 0} {
+    puts "eco: WARNING: pass [expr {$pass + 1}] changed nothing; sign-off judges what is left"
+    break
+  }
 }
 
 save_stage eco
-puts "eco: instances changed $changed_count, nets routed again [dict size $touched_nets]"
