@@ -14,9 +14,8 @@ per bucket over many turns, streams the accumulated tables on an 8-bit port and
 keeps a post-mortem history of the last 2,048 turns. You control it over SPI.
 
 The design is one flat level, ``bpm_chip``, holding the pad ring, the core
-module ``bpm_core`` and eight SRAM macros. The port and register view is given
-in the interface guide (*Chervil-BPM interface*). This document gives the
-arithmetic, the pipeline, the clocking, and the physical plan.
+module ``bpm_core`` and eight SRAM macros. The ports and registers are
+described in the interface guide (*Chervil-BPM interface*).
 
 Parameters
 ----------
@@ -40,14 +39,14 @@ Parameters
 Size
 ~~~~
 
-The plan put the design at about 31,000 cells with an 18-bit gain word. The
-first synthesis at full size (run record *First synthesis and gain width*)
-counted 55,502 cells at G = 18, most of them in the four pilot units (about
-5,700 each) and the position unit (about 12,900), and the gain word moved
-about 530 cells a bit. No width in the accepted range comes near 31,000, so
-``GAIN_WIDTH`` is set to 16, the nearest, and the planned size is corrected to
-the count at that width, given in the run record. The design is neither padded
-nor cut to reach a number.
+The design was first estimated at about 31,000 cells with an 18-bit gain
+word. The first synthesis at full size (run record *First synthesis and gain
+width*) counted 55,502 cells at G = 18, most of them in the four pilot units
+(about 5,700 each) and the position unit (about 12,900), and the gain word
+moved about 530 cells a bit. No width in the accepted range comes near 31,000.
+``GAIN_WIDTH`` is therefore set to 16, the nearest, and the planned size is
+corrected to the count at that width, which the run record gives. The design
+is neither padded nor cut to reach a number.
 
 Data flow
 ---------
@@ -92,27 +91,8 @@ registered at the pads on the rising edge of ``clk_adc``, together with
 The bucket counter runs from 0 to 323 and wraps. It runs from reset whether or
 not a marker has been seen. The first marker after reset aligns the counter to
 0 and sets the status bit ``locked``. No gain update, accumulation or
-post-mortem capture takes place before ``locked`` is set.
-
-A marker that arrives while the counter would not next be 0 is out of place.
-The counter then restarts at 0, the sticky status bit ``marker_error`` is set,
-and the accumulation in progress is marked invalid in its stream header.
-
-The restart re-reads buckets whose writes may still be pending. A gain-table
-word is read at one clock edge and its update is written 9 edges later (the
-address register, the read-data register at the macro, the 7-cycle update and
-the write), so after a restart at a count of 9 or less the old write of a
-bucket would land at or after its new read. The two-port macro does not resolve
-a read and a write of one address in one cycle, and a later write would
-overwrite a word that the new pass has already read. Therefore the updates of
-the 9 buckets read before the restart are dropped; the update of bucket 0 read
-in the restart cycle goes ahead. An SPI write that was waiting for the write
-slot of one of those 9 buckets waits for that bucket's slot in the next turn.
-The accumulator writes whose reads fall in the same window are held in the
-same way. The dropped updates still advance their lanes' LFSR.
-
-A wrap of the counter with no marker sets the sticky
-status bit ``marker_missing`` and changes nothing else.
+post-mortem capture takes place before ``locked`` is set. A marker out of
+place or a missing marker is handled as section Marker errors describes.
 
 Gain apply
 ~~~~~~~~~~
@@ -178,8 +158,8 @@ gain step leaves no lasting bias between electrodes (a mean that starts 15
 below a steady pilot with ``k`` of 4 still reaches it). ``m'`` always lies
 between ``m`` and ``s``, so it needs no clamp.
 
-The next read of the same bucket comes 324 cycles later, so the update has no
-read-after-write hazard.
+Because the next read of the same bucket comes 324 cycles later, the update
+has no read-after-write hazard.
 
 Position
 ~~~~~~~~
@@ -223,8 +203,7 @@ turns the accumulation pauses and the stream unit sends the tables. When the
 stream has ended, the next accumulation starts at the next bucket 0.
 
 Clearing ``acc_enable`` stops accumulation at the end of the current turn and
-lets a running stream finish. A marker out of place marks the accumulation in
-progress invalid in the header of its stream.
+lets a running stream finish.
 
 Stream
 ~~~~~~
@@ -281,8 +260,32 @@ The word is written in the cycle after the last bucket of the turn leaves the
 position unit, at entry ``(last + 1) mod 2048``, where ``last`` starts at 2047
 after reset. A rising edge on ``trigger`` (after its two-flop synchronizer)
 arms a countdown of ``PM_POST`` turns (0 to 2047). After that many more words
-have been written the buffer freezes: nothing more is written until you rearm
-it over SPI. ``PM_STATUS`` gives ``frozen``, ``triggered`` and ``last``.
+have been written, the buffer freezes, and nothing more is written until you
+rearm it over SPI. ``PM_STATUS`` gives ``frozen``, ``triggered`` and ``last``.
+
+Marker errors
+~~~~~~~~~~~~~
+
+A marker that arrives while the counter would not next be 0 is out of place.
+The counter then restarts at 0, the sticky status bit ``marker_error`` is set,
+and the accumulation in progress is marked invalid in its stream header.
+
+The restart re-reads buckets whose writes may still be pending. A gain-table
+word is read at one clock edge and its update is written 9 edges later (the
+address register, the read-data register at the macro, the 7-cycle update and
+the write). After a restart at a count of 9 or less, the old write of a bucket
+would land at or after its new read. The two-port macro does not resolve a
+read and a write of one address in one cycle, and a later write would
+overwrite a word that the new pass has already read. The updates of the 9
+buckets read before the restart are therefore dropped, while the update of
+bucket 0 read in the restart cycle goes ahead. An SPI write that was waiting
+for the write slot of one of those 9 buckets waits for that bucket's slot in
+the next turn. The accumulator writes whose reads fall in the same window are
+held in the same way. The dropped updates still advance the LFSR of their
+lanes.
+
+A wrap of the counter with no marker sets the sticky status bit
+``marker_missing`` and changes nothing else.
 
 Clocks, resets and modes
 ------------------------
@@ -328,14 +331,14 @@ after it rises.
 The ``sclk`` domain has no release synchronizer. Its frame logic is cleared
 asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and leaves reset
 at the falling edge of ``spi_cs_n``. ``spi_cs_n`` must be high when ``rst_n``
-rises; a frame open at that time is ignored. The toggles of the SPI handshake
-are cleared by ``rst_n`` alone.
+rises, and a frame open at that time is ignored. The toggles of the SPI
+handshake are cleared by ``rst_n`` alone.
 
 The minimum length of ``rst_n`` low is 8 ``clk_adc`` cycles (91 ns), with
 ``clk_adc`` running, which clears the synchronizer, the capture registers and
 the handshake. A reset of the ``sclk`` domain alone (``spi_cs_n`` high) ends
-the frame in progress: a write whose last data bit has not been clocked is
-dropped, and a read ends. Nothing else changes.
+the frame in progress. A write whose last data bit has not been clocked is
+dropped, a read ends, and nothing else changes.
 
 ``trigger`` passes a two-flop synchronizer. In test mode (``test_mode`` high)
 the ``sclk`` flops take ``clk_adc`` through ``bpm_clock_mux`` and the reset
@@ -395,11 +398,11 @@ is registered in flops at the macro's pin edge, with nothing else in that path.
 MBIST
 ~~~~~
 
-MBIST uses the macros' own BIST ports. One sequencer runs March C- on all eight
-macros at once at 88.05 MHz:
+MBIST runs through the BIST ports of the macros. One sequencer runs March C- on
+all eight macros at once at 88.05 MHz:
 {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up or down (r0)}, with the data background 0 and its inverse all ones.
-On the two-port macros it runs twice: pass 1 writes through port B and reads
+On the two-port macros it runs twice. Pass 1 writes through port B and reads
 through port A, the directions that the function uses, and pass 2 writes
 through port A and reads through port B. The single-port macro runs March C-
 once, which takes longer than both passes of the others. A fail in either
@@ -465,33 +468,34 @@ about 10.3 ns of logic. Each multiply of up to 18 x 18 bits takes two stages.
    * - path
      - budget at the slow corner
    * - two-port macro read to its data register
-     - 6.56 ns access (6.9 ns derated) in 11.357 ns, less uncertainty and setup:
-       about 3.7 ns spare, 4.2 ns with the macro clocked 0.5 ns early
+     - 6.56 ns access (6.9 ns derated) in 11.357 ns leaves about 3.7 ns after
+       uncertainty and setup, or 4.2 ns with the macro clocked 0.5 ns early
    * - single-port macro read to its data register
-     - 9.0 ns access (9.45 ns derated): about 1.2 ns spare, 1.7 ns with the
+     - 9.0 ns access (9.45 ns derated) leaves about 1.2 ns, or 1.7 ns with the
        early macro clock
    * - macro address and enable hold
      - 0.85 ns at slow, repaired with delay cells outside the pin-edge halos
    * - macro data and mask hold
      - 1.03 ns at slow and 0.40 ns at fast
    * - ADC input to capture register
-     - 5.0 ns max input delay leaves about 6 ns; the 1.0 ns min input delay is
-       shorter than the pad and tree insertion (1.5 to 2 ns), so hold is
-       repaired on these inputs at both corners
+     - 5.0 ns max input delay leaves about 6 ns. Hold is repaired on these
+       inputs at both corners, because the 1.0 ns min input delay is shorter
+       than the pad and tree insertion (1.5 to 2 ns)
    * - stream output to the receiver
      - data launched on the rising ``clk_adc`` edge through the 16 mA pad (about
-       4.2 to 4.5 ns into 10 pF); ``clk_out`` is the inverted clock through the
-       same pad type with about 1.5 ns of added delay, which centers the window:
-       about 1.2 ns of setup and 2.5 ns of hold margin at the slow corner
+       4.2 to 4.5 ns into 10 pF). ``clk_out`` is the inverted clock through the
+       same pad type with about 1.5 ns of added delay, which centers the window
+       at about 1.2 ns of setup and 2.5 ns of hold margin at the slow corner
    * - ``spi_mosi`` and ``spi_cs_n``
      - 20 ns input delay leaves about 28 ns to the next rising ``sclk`` edge
    * - ``spi_miso``
-     - launched on the rising edge, 20 ns output delay: about 25 ns for the
-       clock insertion, the flop and the pad
+     - launched on the rising edge with 20 ns output delay, which leaves about
+       25 ns for the clock insertion, the flop and the pad
 
 In the ``shift`` mode the tester is assumed to apply inputs 2 to 10 ns after
 the rising ``clk_adc`` edge and to sample outputs 10 ns before the next one.
-The specification's limits give no scan budgets, so these are the project's.
+These scan budgets are the project's, because the specification's limits give
+none.
 
 Floorplan
 ---------
@@ -578,19 +582,21 @@ and the rings.
 
 Two gaps face no macro pins: the one between ``u_gain_a`` and ``u_gain_b``
 (core y 980 to 1280) and the pocket south of ``u_acc_s``. Logic placed there
-can reach a macro only across another one, so the global placer sees soft
-blockages over both and they are lifted for legalization. Every SRAM input
-whose driver stands more than 100 um away is driven by a ``sg13g2_buf_4``
-just outside the macro's pin-edge halo (464 in run ``full-3``), since synthesis
-merges the equal port registers of the four gain lanes and of the MBIST
-collars and one register then drives pins on several macros.
+can reach a macro only across another one. The global placer therefore sees
+soft blockages over both, and they are lifted for legalization.
+
+Synthesis merges the equal port registers of the four gain lanes and of the
+MBIST collars, and one register then drives pins on several macros. Every SRAM
+input whose driver stands more than 100 um away is therefore driven by a
+``sg13g2_buf_4`` just outside the pin-edge halo of the macro (464 in run
+``full-3``).
 
 Power grid
 ----------
 
 There is one core supply, VDD and VSS at 1.2 V, fed from five VDD and five VSS
-pads, and the 3.3 V pad ring. Every macro's ``VDD!`` and ``VDDARRAY!`` go to
-VDD.
+pads, and the 3.3 V pad ring. The ``VDD!`` and ``VDDARRAY!`` pins of every
+macro go to VDD.
 
 .. list-table::
    :header-rows: 1
@@ -607,12 +613,12 @@ VDD.
        west, one VDD and one VSS strap every 100 um, via stacks to the Metal1
        followpins
    * - over each SRAM
-     - 2 um Metal5 strap pairs every 50 um across the macro's Metal4 supply pins,
-       one pair inside the pin-edge band of short ``VDD!`` stubs; about 11% of
-       the Metal5 tracks over a macro
+     - 2 um Metal5 strap pairs every 50 um across the Metal4 supply pins of the
+       macro, with one pair inside the pin-edge band of short ``VDD!`` stubs.
+       They take about 11% of the Metal5 tracks over a macro.
    * - keep-out
-     - no strap enters it; the rings carry the southeast quadrant's current
-       around it
+     - no strap enters it, and the rings carry the current of the southeast
+       quadrant around it
 
 TopMetal2 lines wider than 5 um keep 5 um from their neighbours where they run
 side by side for more than 50 um (the kit's rule TM2.bR).
@@ -641,9 +647,9 @@ mostly from IOVDD, and the core grid 75.8 mW. MBIST on all eight macros puts
 73.4 mW on the core grid, so the workload is the peak. At 1.25 times its
 core-grid load the static drop is 0.600% on VDD and 0.574% on VSS, and the
 worst current density is 88.1% of the allowance, on the Metal1 rails that
-enter the ring beside the west and east VSS pads (own IR check on ``eco-2``,
-run record *Power integrity at 1.25 times peak*). Both rest on the kit's
-typical SRAM views and are estimates.
+enter the ring beside the west and east VSS pads (the project's IR check on
+``eco-2``, run record *Power integrity at 1.25 times peak*). Both rest on the
+kit's typical SRAM views and are estimates.
 
 RTL freeze
 ----------
@@ -651,11 +657,13 @@ RTL freeze
 The RTL is frozen at commit e1b7232, after the first full layout pass called
 for no change to it. A later change of the RTL needs a reason from a report, a
 review or a failing test, given in its commit message and in the run records.
+
 The first full pass showed that the 16 mA three-state pad on ``spi_miso``
 has delay tables that end at 10 pF at the pad, below a 10 pF board load plus
-the pad's own 0.25 pF. Every three-state and bidirectional pad of the kit
-(4, 16 and 30 mA) is characterized up to 10 pF on its output and enable arcs,
-and a two-state pad would drop the high impedance that a shared SPI bus needs.
-The board budget for the MISO line is therefore 9.5 pF, in every mode: trace,
-receiver and the other chips' three-stated pads together (design review R12).
+the 0.25 pF of the pad itself. Every three-state and bidirectional pad of the
+kit (4, 16 and 30 mA) is characterized up to 10 pF on its output and enable
+arcs, and a two-state pad would drop the high impedance that a shared SPI bus
+needs. The board budget for the MISO line is therefore 9.5 pF in every mode,
+for the trace, the receiver and the three-stated pads of the other chips
+together (finding R12 of the *Chervil-BPM design review*).
 The RTL does not change for it.
