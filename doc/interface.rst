@@ -1,10 +1,11 @@
 Chervil-BPM interface
 =====================
 
-This guide describes what you see at the pins of ``bpm_chip``: the ports, the
-SPI frames and registers, the stream, and the access to the tables. The
-arithmetic behind the results is in the specification (*Chervil-BPM
-specification*, sections Data flow and Clocks, resets and modes).
+``bpm_chip`` takes four electrode samples and a bucket marker every
+``clk_adc`` cycle, sends its accumulated tables on an 8-bit stream port, and is
+controlled through registers on an SPI port. The arithmetic behind the results
+is given in the specification (*Chervil-BPM specification*, sections Data flow
+and Clocks, resets and modes).
 
 Ports
 -----
@@ -23,7 +24,8 @@ Ports
    * - ``adc_a[11:0]`` .. ``adc_d[11:0]``
      - in
      - ``clk_adc`` rising
-     - electrode samples, unsigned; ``adc_a[0]`` .. ``adc_d[0]`` are also scan inputs 0 to 3
+     - electrode samples, unsigned, with ``adc_a[0]`` .. ``adc_d[0]`` also
+       used as scan inputs 0 to 3
    * - ``adc_marker``
      - in
      - ``clk_adc`` rising
@@ -35,7 +37,8 @@ Ports
    * - ``out_data[7:0]``
      - out
      - ``clk_out`` rising
-     - stream byte; ``out_data[3:0]`` are scan outputs 0 to 3 in test mode
+     - stream byte, with ``out_data[3:0]`` used as scan outputs 0 to 3 in test
+       mode
    * - ``out_valid``
      - out
      - ``clk_out`` rising
@@ -67,24 +70,24 @@ Ports
    * - ``test_mode``
      - in
      - static
-     - 0 in use; 1 for scan test
+     - 0 in use, 1 for scan test
    * - ``scan_en``
      - in
      - static
-     - 0 in use; 1 shifts the scan chains in test mode
+     - 0 in use, 1 shifts the scan chains in test mode
 
 Input timing is 5.0 ns max and 1.0 ns min after the rising edge of ``clk_adc``
 at the pin. The receiver of the stream needs 5.0 ns setup and 1.0 ns hold at
 the rising edge of ``clk_out``, with 10 pF on each output. SPI inputs and
-``spi_miso`` have 20 ns each way against ``sclk``; the board may load
+``spi_miso`` have 20 ns each way against ``sclk``. The board may load
 ``spi_miso`` with at most 9.5 pF.
 
 SPI frames
 ----------
 
-SPI runs in mode 0: ``sclk`` idles low and ``spi_mosi`` is sampled on its
-rising edges. ``spi_miso`` changes on rising edges, and you sample it on the
-next rising edge. A frame starts when ``spi_cs_n`` falls and ends when it
+SPI runs in mode 0, in which ``sclk`` idles low and ``spi_mosi`` is sampled
+on its rising edges. ``spi_miso`` changes on rising edges, and you sample it
+on the next rising edge. A frame starts when ``spi_cs_n`` falls and ends when it
 rises. Bits go most significant first. Leave ``spi_cs_n`` high for at least
 100 ns between frames.
 
@@ -113,9 +116,9 @@ rises. Bits go most significant first. Leave ``spi_cs_n`` high for at least
 A write takes effect within 6 ``clk_adc`` cycles of the 48th rising edge. A
 write frame that ends before its 48th rising edge is dropped. A read frame may
 end at any time. ``spi_miso`` is low from the start of the frame until it
-carries data. The read value is taken from the register in the core within
-the turnaround, so ``clk_adc`` must be running and ``sclk`` must be no faster
-than 20 MHz.
+carries data. Because the read value is taken from the register in the core
+within the turnaround, ``clk_adc`` must be running and ``sclk`` must be no
+faster than 20 MHz.
 
 Registers
 ---------
@@ -147,8 +150,8 @@ Bits not listed read 0. Reset values apply after every ``rst_n``.
      - 0
      - [0] ``locked``, [1] ``marker_error``, [2] ``marker_missing``,
        [3] ``accumulating``, [4] ``streaming``, [5] ``tbl_busy``,
-       [6] ``tbl_error``, [7] ``mbist_running``; bits 1, 2 and 6 are sticky
-       and clear when you write 1 to them
+       [6] ``tbl_error``, [7] ``mbist_running``. Bits 1, 2 and 6 are sticky
+       and are cleared by writing 1 to them.
    * - 0x03
      - ``TURNS``
      - RW
@@ -218,8 +221,8 @@ Bits not listed read 0. Reset values apply after every ``rst_n``.
      - ``TBL_CMD``
      - W
      -
-     - [0] 1 write, 0 read; [1] add 1 to the ``TBL_ADDR`` entry after the
-       access; a write to this register starts the access
+     - [0] write (1) or read (0), [1] add 1 to the ``TBL_ADDR`` entry after
+       the access. A write to this register starts the access.
    * - 0x13
      - ``TBL_RDATA``
      - R
@@ -254,7 +257,8 @@ Bits not listed read 0. Reset values apply after every ``rst_n``.
      - ``MBIST_FAIL``
      - R
      - 0
-     - one a macro: [10:0] first failing entry, [16] pass (0 first, 1 second), [31] a fail was seen
+     - one a macro, with [10:0] first failing entry, [16] pass (0 first,
+       1 second), [31] a fail was seen
    * - 0x40
      - ``STREAM_SEQ``
      - R
@@ -272,10 +276,11 @@ Set ``TBL_ADDR`` (and ``TBL_WDATA`` for a write), then write ``TBL_CMD``.
 the address and data as they were at its command, so you may write the next
 ``TBL_WDATA`` while it is busy. With ``TBL_CMD`` bit 1 set, the entry field of
 ``TBL_ADDR`` counts up by one after the access (wrapping at 2048), which lets
-you fill a table with two frames an entry. A command written
-while ``tbl_busy`` is set, a write to the post-mortem buffer, an entry beyond
-the table, or any command while MBIST runs is refused: it sets ``tbl_error``
-and does nothing else.
+you fill a table with two frames an entry.
+
+A command written while ``tbl_busy`` is set, a write to the post-mortem
+buffer, an entry beyond the table, or any command while MBIST runs is refused.
+A refused command sets ``tbl_error`` and does nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -287,11 +292,12 @@ and does nothing else.
      - port A data when the pipeline reads that bucket
      - 330 cycles, or 661 when a marker out of place arrives while it waits
    * - gain write, entry below 324
-     - port B in the bucket's update write slot, 7 cycles after its read; the
-       update of that bucket is dropped for the turn
+     - port B in the update write slot of the bucket, 7 cycles after its
+       read, and the update of that bucket is dropped for the turn
      - 337 cycles, or 661 when a marker out of place arrives while it waits
    * - gain read or write, entry 324 to 511
-     - the next port B cycle; an update due in that cycle is dropped for the turn
+     - the next port B cycle, and an update due in that cycle is dropped for
+       the turn
      - 4 cycles
    * - post-mortem read
      - the next cycle without a post-mortem write
@@ -316,15 +322,16 @@ Where requests meet
    * - SPI read of a gain entry and its update
      - the read returns the word as read by the pipeline in that turn
    * - post-mortem write and SPI read
-     - the write goes first; a read of the entry written in that turn returns
-       the old or the new word, the order is free
+     - the write goes first. A read of the entry written in that turn returns
+       the old or the new word (the order is free).
    * - stream read and accumulation
-     - cannot meet: the stream runs only while accumulation pauses
+     - cannot meet, because the stream runs only while accumulation pauses
    * - ``PILOT_MASK``, coefficient or ``CTRL`` write and the pipeline
-     - takes effect at some bucket of the turn in progress; which bucket is free
+     - takes effect at some bucket of the turn in progress, and which bucket
+       is free
    * - MBIST start and traffic
      - MBIST stops updates, accumulation, capture and the stream, refuses table
-       access and loses the tables; registers stay accessible
+       access and loses the tables. Registers stay accessible.
    * - MBIST start while MBIST runs
      - ignored
 
@@ -337,9 +344,9 @@ A stream is 8 header bytes and 3,888 data bytes, one byte a cycle with
 Resets
 ------
 
-While ``rst_n`` is low, no port accepts a transfer: ADC samples are ignored,
-SPI frames are ignored, ``out_valid`` is low and ``spi_miso`` is high
-impedance unless ``spi_cs_n`` is low. ``rst_n`` must be low for at least 8
+While ``rst_n`` is low, no port accepts a transfer. ADC samples and SPI frames
+are ignored, ``out_valid`` is low, and ``spi_miso`` is high impedance unless
+``spi_cs_n`` is low. ``rst_n`` must be low for at least 8
 ``clk_adc`` cycles with ``clk_adc`` running, and ``spi_cs_n`` must be high when
 it rises. The first SPI frame may start 100 ns after ``rst_n`` rises, and the
 first bucket is taken 4 cycles after it rises.
@@ -348,7 +355,7 @@ A reset sets every register to its reset value, clears the pilot mask, ends
 the stream and returns the bucket counter to the unlocked state. The gain,
 accumulator and post-mortem tables keep their contents.
 
-Raising ``spi_cs_n`` resets the SPI frame logic alone: a write frame that has
+Raising ``spi_cs_n`` resets the SPI frame logic alone. A write frame that has
 not reached its 48th rising edge is dropped, and nothing else changes.
 
 MBIST
@@ -356,8 +363,9 @@ MBIST
 
 Write 1 to ``MBIST_CTRL`` bit 0. ``running`` is set until the test ends, then
 ``done`` is set together with the fail bits and the ``MBIST_FAIL`` registers.
-A full test takes 20,491 cycles (233 us) from the start to ``done``, set by
-the single-port macro. A reset during MBIST ends it at once, and the tables
-are then lost as well.
-Rewrite the gain tables afterwards. Set ``inject`` to check the comparators and
-the report path: the chosen macro then fails at entry 5 in the first pass.
+A full test takes 20,491 cycles (233 us) from the start to ``done``, a time
+set by the single-port macro. A reset during MBIST ends it at once, and the
+tables are then lost as well. Rewrite the gain tables afterwards.
+
+Set ``inject`` to check the comparators and the report path. The chosen macro
+then fails at entry 5 in the first pass.
