@@ -1,20 +1,18 @@
 Chervil-BPM integration notes
 =============================
 
-These notes are for you if you place the chip on a BPM station board or take
-its views into a package or system design. The pins and registers are in the
-interface guide (*Chervil-BPM interface*), which also gives the timing budget
-of every port; this page covers what the board and the test floor must
-provide.
+Four chips share one BPM station board. Each takes the samples and the
+forwarded clock of the four electrode ADCs, streams its tables on a separate
+8-bit port and sits on a shared SPI bus with its own ``spi_cs_n``. The pins,
+registers and port timing budgets are given in the interface guide
+(*Chervil-BPM interface*).
 
 Board
 -----
 
-Four chips share one BPM station board. Each takes the four electrode ADCs'
-samples and forwarded clock, streams its tables on its own 8-bit port and sits
-on a shared SPI bus with its own ``spi_cs_n``. The timing views assume the
-drives and loads below, so a board that drives more weakly or loads more
-heavily than this must be timed again with its own figures.
+The timing views assume the drives and loads below. A board that drives more
+weakly or loads more heavily must be timed again with the figures of that
+board.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +39,10 @@ heavily than this must be timed again with its own figures.
 Capture ``out_data`` and ``out_valid`` on the rising edge of ``clk_out``,
 which the chip places in the middle of the data window. Keep ``sclk`` low
 between frames. ``spi_miso`` is driven only while the chip's ``spi_cs_n`` is
-low. The MISO line may load the pin with at most 9.5 pF: trace, receiver and
-the other chips' three-stated pads together. The kit's three-state pads are
-characterized to 10 pF at the pad, and the pad adds 0.25 pF of its own.
+low. The MISO line may load the pin with at most 9.5 pF, counting the trace,
+the receiver and the three-stated pads of the other chips. The three-state
+pads of the kit are characterized to 10 pF at the pad, and the pad itself adds
+0.25 pF.
 
 Tie ``test_mode`` and ``scan_en`` low in use. Connect all five core VDD and
 five core VSS pads (1.2 V) and the four IOVDD and IOVSS pairs (3.3 V). The
@@ -92,10 +91,11 @@ Hand-off views
 by default the sign-off ECO's (``build/bpm_chip_eco/final``). You can take them
 from another finished build with ``make views VIEWS_SOURCE=DIR``. The target
 reads the finished files of that folder and the constraints of the checkout.
-It stops with a message if a file is missing and never starts a flow stage. ``MANIFEST.txt`` in the same folder
-gives the SHA-256 sum of every view with the files and the command that made
-it. The views below were made from run ``eco-2``. The release build will
-replace them, and the run name with them.
+It stops with a message if a file is missing, and it does not start a flow
+stage. ``MANIFEST.txt`` in the same folder gives the SHA-256 sum of every view
+with the files and the command that made it. The views below were made from
+run ``eco-2``. The release build will replace them, and the run name with
+them.
 
 .. list-table::
    :header-rows: 1
@@ -110,17 +110,17 @@ replace them, and the run name with them.
      - the finish stage of ``eco-2``, copied
    * - abstract
      - ``bpm_chip.lef``
-     - placement of the die in a package or multi-chip design; every layer
-       that the chip uses is blocked over the whole die
+     - placement of the die in a package or multi-chip design, with every
+       layer that the chip uses blocked over the whole die
      - the finish stage of ``eco-2``, copied
    * - netlist
      - ``bpm_chip.v``
-     - simulation and equivalence; fill, filler, antenna diodes, pad fillers,
-       corner cells and bond pads are left out
+     - simulation and equivalence, without fill, filler, antenna diodes, pad
+       fillers, corner cells and bond pads
      - ``make views`` on the ``eco-2`` database
    * - physical netlist
      - ``bpm_chip_physical.v``
-     - LVS and power views; every instance with its supply pins
+     - LVS and power views, with every instance and its supply pins
      - ``make views`` on the ``eco-2`` database
    * - timing models
      - ``bpm_chip_slow.lib``, ``bpm_chip_typ.lib``, ``bpm_chip_fast.lib``
@@ -136,15 +136,15 @@ replace them, and the run name with them.
      - ``make views`` on the ``eco-2`` database, one mode a session
 
 The parasitics of each corner are the flow's extraction with the capacitance
-scale that sign-off applies: the SPEF carries ``*C_UNIT 1.12 PF`` at the slow
+scale that sign-off applies. The SPEF carries ``*C_UNIT 1.12 PF`` at the slow
 corner, ``1 PF`` at typical and ``0.88 PF`` at fast, and the resistances are
-the same in all three. Read each file with the Liberty of its own corner.
+the same in all three. Read each file with the Liberty of the same corner.
 
 The timing models are written from the functional constraints without the
-board's driving cell, so that each arc starts at the pin, and you add your
-own board's drive. Each corner is written in an OpenROAD session of its own,
-because a session with several corners gives every model the slow corner's
-clock-to-output delays. ``clk_out`` is modelled by its arcs from ``clk_adc``:
+board's driving cell, so that each arc starts at the pin and you can add the
+drive of your board. Each corner is written in a separate OpenROAD session,
+because a session with several corners gives every model the clock-to-output
+delays of the slow corner. ``clk_out`` is modelled by its arcs from ``clk_adc``:
 a rising ``clk_adc`` edge gives a falling ``clk_out`` and a falling edge a
 rising one.
 
@@ -152,8 +152,8 @@ The constraint files hold the board figures above, the board's driving cell
 included, and the MISO load of 9.5 pF. The ``eco-2`` layout was timed by
 sign-off with 10 pF on ``spi_miso``, before the MISO budget was set.
 
-Note that the ``eco-2`` layout was judged by sign-off's timing checks alone:
-its DRC, LVS, power and IR have not been run, and slew and capacitance are
+Note that the ``eco-2`` layout was judged by sign-off's timing checks alone.
+Its DRC, LVS, power and IR have not been run, and slew and capacitance are
 open on long nets (run record *Second full pass*). Figures that rest on the
 SRAM macros' views are estimates where the kit's datasheets say so.
 
@@ -169,8 +169,9 @@ Scan test
 The chip has four scan chains, stitched by the flow in placement order. Each
 chain enters on bit 0 of an ADC input and leaves on an ``out_data`` pin through
 the test multiplexer, with no flop between the last chain flop and the pad.
-A lockup latch sits wherever a chain passes from one clock branch to another,
-and the latches add no shift cycle. The lengths below are those of the ``eco-2`` layout.
+A lockup latch is placed wherever a chain passes from one clock branch to
+another, and the latches add no shift cycle. The lengths below are those of
+the ``eco-2`` layout.
 
 .. list-table::
    :header-rows: 1
@@ -262,5 +263,5 @@ Macros are numbered as in the interface guide (``u_gain_a`` is 0, ``u_pm``
 is 7). Step 4 checks the comparators and the report path of one macro. While
 the test runs, table access is refused and a second start is ignored, but
 every register can be read and written. The test stops accumulation, the
-stream, capture and the gain updates, and it overwrites every table, so
-write the gain tables again afterwards. A reset during the test ends it.
+stream, capture and the gain updates. Write the gain tables again afterwards,
+because the test overwrites every table. A reset during the test ends it.
