@@ -1,12 +1,12 @@
 Chervil-BPM design review
 =========================
 
-The plan was reviewed against the requirements before design work started, and
-a second review of the plan followed. Each finding below gives the failing
-case, its severity, the fix that the specification now carries, and the test or
-run that covers it. A serious finding stops a stated target or function; a
-minor one costs margin or time. Findings that need a layout are covered by the
-first full layout pass, and the table names the run that will give the figure.
+The specification was reviewed before design work started, and a second
+review followed. Each finding records the failing case, its severity, the fix
+that the specification now carries, and the test or run that covers it. A
+serious finding stops a stated target or function, and a minor one costs
+margin or time. Findings that need a layout are covered by the first full
+layout pass, and the table names the run that gives the figure.
 
 First review
 ------------
@@ -31,18 +31,20 @@ First review
        at the falling edge of ``spi_cs_n``, timed as recovery against
        ``sclk``. Handshake toggles are cleared by ``rst_n`` alone.
      - bench ``+test=reset`` (write and read in the first frame after
-       ``rst_n`` rises, ``rst_n`` in mid-frame); recovery check on
+       ``rst_n`` rises, ``rst_n`` in mid-frame), and the recovery check on
        ``spi_cs_n`` in sign-off timing
    * - R2
      - IR drop and current density were judged on the functional workload, while
-       MBIST on all eight macros draws more: a grid at 1.6% on the functional
+       MBIST on all eight macros draws more. A grid at 1.6% on the functional
        power reads about 2.9% at 1.25 times the MBIST power.
      - serious
      - The sign-off power workload and mode are those of the larger run. The
-       grid is sized for 95 mW until gate-level power is measured. The own IR
-       and current-density script reports both runs at 1.25 times their power.
+       grid is sized for 95 mW until gate-level power is measured. The
+       project's IR and current-density script reports both runs at 1.25 times
+       their power.
      - power of ``+test=workload`` and ``+test=mbist`` on the final netlist,
-       and the own IR and current-density script (first full layout pass)
+       and the project's IR and current-density script (first full layout
+       pass)
    * - R3
      - Around every ``*_BIST_EN`` edge the gain lanes kept reading, against the
        macro datasheets' rule, and a disturbed first March write could show as
@@ -51,7 +53,7 @@ First review
      - The sequencer holds both enables low on both ports of all eight macros
        for two cycles on each side of every ``*_BIST_EN`` edge.
      - assertion in ``bpm_sram_2p`` and ``bpm_sram_1p``, exercised by bench
-       ``+test=mbist``; on the final netlist in the first full layout pass
+       ``+test=mbist``, and on the final netlist in the first full layout pass
    * - R4
      - With every mask bit set, port B carries an update every cycle, so an SPI
        access to entries 324 to 511 that waited for a free cycle never ended.
@@ -102,7 +104,7 @@ First review
      - A reset asserted during a table write could corrupt the word.
      - minor
      - Registers that drive SRAM ports take the synchronized reset
-       synchronously; the tables keep their contents through reset.
+       synchronously, and the tables keep their contents through reset.
      - bench ``+test=reset`` (reset during pilot updates and SPI writes, every
        table read back)
    * - R11
@@ -124,8 +126,8 @@ First review
      - The board load on the SPI pins is 9.5 pF in every mode, in the limits
        and in the board constraints; the integration notes give it as the
        board's budget for the MISO line.
-     - sign-off ``electrical`` capacitance items in every mode and corner; the
-       board table of the integration notes
+     - sign-off ``electrical`` capacitance items in every mode and corner, and
+       the board table of the integration notes
 
 Second review
 -------------
@@ -160,8 +162,8 @@ Second review
      - bench ``+test=reset`` (``rst_n`` swept across the cycles of pilot
        updates and SPI writes, tables read back); sign-off crossings
    * - S3
-     - Scan capture was timed in no mode: ``func`` treats the SPI-to-core paths
-       as asynchronous and ``shift`` fixed ``scan_en`` high.
+     - Scan capture was timed in no mode, because ``func`` treats the
+       SPI-to-core paths as asynchronous and ``shift`` fixed ``scan_en`` high.
      - serious
      - The ``shift`` mode fixes only ``test_mode`` and leaves ``scan_en`` free,
        so shift and capture are both timed at 20 MHz, with hold repaired there.
@@ -187,8 +189,8 @@ Second review
 Found in implementation
 -----------------------
 
-Changes to the architecture found while it was built, reviewed against the
-same cases.
+These changes to the architecture came up during implementation and were
+reviewed against the same cases.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +202,10 @@ same cases.
      - fix
      - covered by
    * - I1
-     - The plan held gain writes for 8 cycles after a marker out of place, but a
-       gain word is read at one edge and written 9 edges later (address
-       register, read-data register, the 7-cycle update, the write). A restart
+     - The specification held gain writes for 8 cycles after a marker out of
+       place, but a gain word is read at one edge and written 9 edges later
+       (address register, read-data register, the 7-cycle update, the
+       write). A restart
        at a count of 9 re-read buckets 0 and 1 in the cycles of their old
        writes, and an SPI write taking a held slot landed after the new read
        and was overwritten by the next update.
@@ -237,21 +240,21 @@ give the figures before and after.
      - serious
      - Sign-off's SPEF is the nominal extraction with a capacitance unit of
        1.12 pF at slow and 0.88 pF at fast. Every stage now scales
-       capacitance so, in estimates and extraction, with the LEF's 20 ohm
-       vias.
-     - ``tools/parasitics_agreement.tcl`` on ``eco-2``: flow and sign-off
-       equal at the 20 worst setup and hold endpoints (run record *Flow
-       parasitics against sign-off*)
+       capacitance in the same way, in estimates and extraction, and uses the
+       20 ohm vias of the LEF.
+     - ``tools/parasitics_agreement.tcl`` on ``eco-2``, with flow and
+       sign-off equal at the 20 worst setup and hold endpoints (run record
+       *Flow parasitics against sign-off*)
    * - C2
      - The placer split the position and pilot cones around the SRAMs, and
        weak drivers carried nets across them (61 slew and 35 capacitance
        misses at slow in ``eco-2``).
      - serious
      - Soft blockages over the gaps that face no macro pins during global
-       placement; 20% slew and capacitance margin in the repairs before
+       placement, and 20% slew and capacitance margin in the repairs before
        routing.
-     - run ``full-3``: nets across an SRAM 644 to 324 at placement, and
-       sign-off's electrical check (run record *Third full pass*)
+     - run ``full-3`` (nets across an SRAM cut from 644 to 324 at placement)
+       and sign-off's electrical check (run record *Third full pass*)
    * - C3
      - SRAM input pins missed their slew limits at typical and fast, because
        one merged register drives pins on several macros.
@@ -264,14 +267,15 @@ give the figures before and after.
        at slow on ``eco-2``), through buf_2 wire buffers ahead of 290 um
        spans over the south SRAMs.
      - minor
-     - The ECO sizes every weak clock wire buffer up to ``sg13g2_buf_8``; the
-       pocket south of ``u_acc_s`` no longer holds registers.
+     - The ECO sizes every weak clock wire buffer up to ``sg13g2_buf_8``, and
+       the pocket south of ``u_acc_s`` no longer holds registers.
      - ``make check-skew`` on the final layout (run record *Register clock
        skew*)
    * - C5
-     - The own IR check read 67.7 mW and sign-off 93.2 mW for one workload.
+     - The project's IR check read 67.7 mW and sign-off 93.2 mW for one
+       workload.
      - minor
-     - The own check reads the typical SPEF, the pads' views and
+     - The project's check now reads the typical SPEF, the pads' views and
        propagated clocks, and solves with the LEF's resistances. It matches
        sign-off within 0.3 mW.
      - ``make check-ir`` (run records *Power reconciliation* and *Power
@@ -279,8 +283,8 @@ give the figures before and after.
    * - C6
      - ``eco-2`` had been judged on timing alone.
      - serious
-     - The complete sign-off ran on it: DRC and LVS clean, only slew and
-       capacitance open.
+     - The complete sign-off ran on it, with DRC and LVS clean and only slew
+       and capacitance open.
      - run record *Complete sign-off of eco-2*
    * - C7
      - Stages rebuilt by date, so a fresh checkout over a kept build redid
@@ -296,7 +300,7 @@ Layout results
 The findings that need a layout were first judged on the second full pass
 (run ``full-2``) and its sign-off ECO (``eco-2``), and then on the third full
 pass and its sign-off ECO (``eco-3``), each with the complete sign-off run and
-the project's own checks on the finished layout. The figures below are those
+the project's checks on the finished layout. The figures below are those
 of ``eco-3`` unless named otherwise.
 
 .. list-table::
@@ -307,17 +311,17 @@ of ``eco-3`` unless named otherwise.
      - result
    * - R2, R8
      - The workload draws 92.1 mW at the typical corner, of which 74.6 mW is on
-       the core grid and 17.4 mW in the pads; MBIST on all eight macros puts
+       the core grid and 17.4 mW in the pads. MBIST on all eight macros puts
        72.9 mW on the grid, so sign-off power and IR use the workload. At 1.25
-       times the grid load the own check reads 0.568% of static drop on VDD
-       and 0.554% on VSS, and 76.9% of the allowed current density at worst
+       times the grid load the project's check reads 0.568% of static drop on
+       VDD and 0.554% on VSS, and 76.9% of the allowed current density at worst
        (a VSS Metal1 rail at the east ring). Sign-off's power and ir checks
-       pass. The own and sign-off power figures agree since the own check
+       pass. The power figures of the two agree because the project's check
        reads the parasitics and the pads' views (run record *Power
        reconciliation*).
    * - R3
-     - The MBIST run passes on the final netlist with the ``BIST_EN`` rule: 10
-       changes a macro, no enable within two cycles of one.
+     - The MBIST run passes on the final netlist with the ``BIST_EN`` rule,
+       with 10 changes a macro and no enable within two cycles of one.
    * - R6
      - Hold on ``adc_*`` missed at the slow corner by up to 0.015 ns in
        ``full-2`` (``adc_b[11]``, ``adc_a[2]``) and passed at the fast corner.
