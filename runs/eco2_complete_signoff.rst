@@ -53,5 +53,5 @@ that the macros, halos and keep-out leave free, which the specification's 54%
 ceiling refers to, the standard cells of ``eco-2`` take 889,629 um2 of
 2,300,838 um2, that is 38.7%.
 
-The eco-2 layout is the best fully checked layout at this point: only the
-slew and capacitance rows stay open on it.
+At this point ``eco-2`` is the best fully checked layout, with only the slew
+and capacitance rows open on it.

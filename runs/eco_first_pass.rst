@@ -13,7 +13,7 @@ worked, but ``repair_timing`` could not buffer the long nets (RSZ-0075,
 ``makeBufferedNet failed for driver _48325_/Y``) and stopped at -0.91 ns,
 and the reroute left 17 antenna nets. The stage now gives the resizer
 global-route estimates after ``global_route -start_incremental`` and repeats
-antenna repair as the routing stage does. That run:
+antenna repair as the routing stage does. That run reported:
 
 ::
 
@@ -51,7 +51,7 @@ antenna repair as the routing stage does. That run:
 The remaining setup misses are the same long nets in ``u_pilot_a``: the
 estimate the resizer worked on read +0.125 ns, and the extracted wires read
 2.2 ns worse, because the buffers went onto routes that the detailed router
-then lengthened. The cause lies before routing: the placement spreads the
+then lengthened. The cause lies before routing. The placement spreads the
 pilot unit's cone over 350 um, and no repair runs on global-route parasitics
 ahead of detailed routing. The next pass adds repair after global routing in
 the routing stage and a tighter placement density for the pilot units, and

@@ -4,8 +4,9 @@ First full pass
 ``full-1`` took the design at commit e1b7232 (RTL with the LMS shift fields
 registered in each pilot unit) through every stage to GDS, with the stage
 scripts of commit c81ccd9, and ran the complete sign-off on it:
-``signoff run signoff/bpm_chip.toml -j 8``. The own checks ran on the same
-layout. It is the first figure for every check, and it is not signed off.
+``signoff run signoff/bpm_chip.toml -j 8``. The project's checks ran on the
+same layout. This run gives the first figure for every check, and it is not
+signed off.
 
 .. image:: final_layout.png
 
@@ -34,11 +35,11 @@ Flow
 Sign-off
 --------
 
-The run had not ended when this record was written: the DRC deck was still in
-its last extra-rule tiles. Its reports up to then showed the seal-ring pads'
+The run had not ended when this record was written, because the DRC deck was
+still in its last extra-rule tiles. Its reports up to then showed the seal-ring pads'
 Pad.fR markers (which sign-off notes and does not count), 28 fill-density
 markers (M1Fil.h to M5Fil.h), AFil.g, AFil.g2, GFil.g and M2.j from the
-density deck, and Slt.c.TM1 (3) and Slt.c.TM2 (7) from the extra rules: the
+density deck, and Slt.c.TM1 (3) and Slt.c.TM2 (7) from the extra rules. The
 fill does not reach the Activ and GatPoly densities, and the wide supply
 straps carry no slots. These stand in the pending list.
 
@@ -67,10 +68,10 @@ Diagnosis
 
 The setup misses are long wires, not long logic. In the worst path a
 ``sg13g2_nor2_1`` drives 263 fF (3.3 ns of slew) and a ``sg13g2_o21ai_1``
-drives 304 fF (4.5 ns of slew): the two ends of these nets lie 350 to 370 um
-apart. Placement at a density of 0.55 on a pad-limited die spreads the pilot
+drives 304 fF (4.5 ns of slew), and the two ends of these nets lie 350 to
+370 um apart. Placement at a density of 0.55 on a pad-limited die spreads the pilot
 unit's cone over a wide area, and the flow repaired slew and timing last on
-placement estimates, before the tree; nothing repaired them on the routed
+placement estimates, before the tree. Nothing repaired them on the routed
 wires. The capacitance misses are the same kind of net: the MBIST collar's
 read and address registers, which synthesis merged across all eight collars,
 drive about 600 fF across the die.
@@ -81,7 +82,7 @@ the figures that the tree stage repaired against.
 
 ``u_pad_spi_miso/pad`` carries the specification's 10 pF board load plus
 about 0.24 pF of bond-pad wiring, while the kit's 16 mA three-state pad has
-delay tables that end at 10 pF. This is not a layout fault; a pad type with a
+delay tables that end at 10 pF. This is not a layout fault. A pad type with a
 longer table (the 30 mA three-state pad) would serve, and is not yet chosen.
 
 Fix
@@ -91,12 +92,11 @@ A timing ECO stage (``flow/scripts/eco.tcl``) now runs on the routed database
 between routing and finishing. It reads the parasitics of the last sign-off
 run, repairs slew, capacitance and fanout, then setup and hold on global-route
 estimates for the touched nets, destroys the wires of every net on a new,
-resized or moved cell, and routes them again with antenna repair. Its result
-is recorded in *Timing ECO on the first full pass*: setup went from -4.19 to
--2.10 ns.
+resized or moved cell, and routes them again with antenna repair. The run record *Timing ECO on the
+first full pass* gives its result, which took setup from -4.19 to -2.10 ns.
 
-Own checks on this layout
--------------------------
+Project checks on this layout
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ Own checks on this layout
    * - check
      - result
    * - scan flush, 4 chains of 1,404 to 1,405 flops
-     - pass; 128 SRAM read-data registers masked in capture
+     - pass, with 128 SRAM read-data registers masked in capture
    * - four-state run, RTL and final netlist
      - pass, no unknown control output after reset
    * - IR drop at 1.25 x, workload (67.7 mW)
@@ -119,5 +119,5 @@ Own checks on this layout
      - pass, 10 BIST_EN changes a macro, no violation
 
 The functional workload draws more than MBIST on the final netlist (67.7 mW
-against 51.4 mW), so sign-off power and IR use it, as the design review's R2
-requires.
+against 51.4 mW), so sign-off power and IR use it, as finding R2 of the
+*Chervil-BPM design review* requires.

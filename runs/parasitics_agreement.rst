@@ -8,10 +8,10 @@ before the sign-off ECO aimed at the wrong figures.
 Cause
 -----
 
-Sign-off's SPEF of the ``eco-2`` layout and the flow's own extraction of the
+Sign-off's SPEF of the ``eco-2`` layout and the flow's extraction of the
 same database were compared byte for byte. Below the header they are
-identical: same rules, same wire resistances and the technology LEF's 20 ohm
-vias. The difference lies in one header line. Sign-off writes the nominal
+identical, with the same rules, the same wire resistances and the 20 ohm vias
+of the technology LEF. The difference lies in one header line. Sign-off writes the nominal
 extraction with a capacitance unit of 1.12 pF at the slow corner and 0.88 pF at
 the fast one, which is its maximum and minimum RC, and 1 pF at typical::
 
@@ -51,7 +51,8 @@ should when it was given the nominal extraction in place of the flow's
 ns``).
 
 The database was the finished layout of ``eco-2``, with sign-off's parasitics
-from its timing run (``build/signoff_rec``). Commands, one corner per session::
+from its timing run (``build/signoff_rec``). The commands ran one corner per
+session::
 
     CORNER=slow PARASITICS=signoff SPEF=.../slow_1p08V_125C.spef WORK=... CHECK_DB=... \
       openroad -exit -no_init tools/parasitics_agreement.tcl

@@ -32,8 +32,8 @@ internal path is the mean update of the pilot unit, a variable right shift by
 ``k`` with a 1.2 ns slew on the register fan-out; the next is the post-mortem
 macro's read (9.48 ns access at the slow corner).
 
-Scan: 5,609 flops in four chains of 1,402 to 1,403, with 18 lockup latches
-where a chain passes between clock branches (``clk_adc``, the SPI branch
+Scan replacement gave 5,609 flops in four chains of 1,402 to 1,403, with 18
+lockup latches where a chain passes between clock branches (``clk_adc``, the SPI branch
 behind the clock multiplexer, and the sixteen gated mask words).
 
-Not run here: hold, clock trees, routing and DRC.
+Hold, clock trees, routing and DRC were not run here.

@@ -3,9 +3,9 @@ First synthesis and gain width
 
 The first synthesis of the whole chip (ORFS, flat, read_slang, ABC with the
 area script, slow Liberty) ran on the complete RTL with ``GAIN_WIDTH`` at the
-planned 18 bits. Sign-off's own count of that netlist gave 50,783 logic cells
-(53,062 in all) and 5,673 registers, about 0.70 mm2 of standard cells. The
-plan expected about 31,000.
+planned 18 bits. Sign-off's count of that netlist gave 50,783 logic cells
+(53,062 in all) and 5,673 registers, about 0.70 mm2 of standard cells,
+against an estimate of about 31,000.
 
 A synthesis that keeps the hierarchy counted the units (logic cells, at 18
 bits):
@@ -15,7 +15,7 @@ bits):
 
    * - unit
      - logic cells
-     - plan
+     - estimate
    * - ``bpm_pilot`` x4
      - 21,826
      - 12,000
@@ -51,13 +51,13 @@ bits):
      - 300
 
 The same count at 16, 18 and 20 bits gave 52,000, 53,341 and 54,613 logic
-cells, about 650 cells a bit. The plan assumed 950. The pilot units, with their
+cells, about 650 cells a bit, where the estimate assumed 950. The pilot units, with their
 two multiplies, dithered mean update and 560 flops each, and the position unit
 with four multiplies, account for most of the difference.
 
-Decision: no setting reaches 31,000, so ``GAIN_WIDTH`` is 16, the nearest, and
-the specification's planned size is corrected to the count at 16 bits. The
-flat synthesis at 16 bits (commit bd8181e) has 51,810 cells, of which 94 are
+No setting reaches 31,000. ``GAIN_WIDTH`` was therefore set to 16, the
+nearest, and the planned size in the specification was corrected to the count
+at 16 bits. The flat synthesis at 16 bits (commit bd8181e) has 51,810 cells, of which 94 are
 pads and macros and about 2,200 are buffers. Nothing was padded or cut.
 
 One synthesis setting came from this run. With ORFS's defaults the slow
