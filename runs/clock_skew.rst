@@ -9,11 +9,12 @@ it at points chosen by the tree stage: the 16 clock gates of the pilot mask
 (``u_mask``, 512 registers), the SPI clock mux (``u_spi_clock_mux``, 136
 registers, which selects ``sclk`` in ``func`` and ``mbist`` and ``clk_adc`` in
 ``shift``) and one clock buffer for each SRAM. The SRAM pins are meant to lead
-the register mean by 0.5 ns, as the specification (Timing budgets) plans.
+the register mean by 0.5 ns (*Chervil-BPM specification*, section Timing
+budgets).
 ``clk_out`` is the inverted core clock behind three delay cells.
 
-Sign-off judges skew only on the registers of port paths. This record
-measures every register of the ``eco-2`` layout, by branch, in each mode and
+Sign-off judges skew only on the registers of port paths. The figures below
+cover every register of the ``eco-2`` layout, by branch, in each mode and
 corner.
 
 Measurement
@@ -245,8 +246,8 @@ Trial 1 cut the skew by 0.19 ns. On the placement estimate of ``full-2`` the
 sizing alone does not move the latest register (4.204 ns), whose span has no
 buf_2, but on the routed ``eco-2`` it removes 0.42 ns, as above.
 Neither trial brought the hold cells down. The change to take up is that of
-trial 1, the sizing and the leaves hung once. It has to be confirmed by a run of the
-stage on the committed scripts, then routed and timed by sign-off.
+trial 1, the sizing and the leaves hung once. It has to be confirmed by a run
+of the stage on the committed scripts, then routed and timed by sign-off.
 
 Not done
 --------

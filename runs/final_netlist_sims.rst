@@ -23,17 +23,17 @@ constraints carried the functional clocks and case settings, because the
 stage read the three modes one after another into one session and every
 mode added to the one before. Every corner's SPEF carried the nominal
 extraction, where sign-off scales capacitance by 1.12 at the slow corner and
-0.88 at the fast one. And in the timing models, the forwarded clock
-``clk_out`` was its own related pin, with negative delays, because it is a
-generated clock on an output port.
+0.88 at the fast one. In the timing models, the forwarded clock ``clk_out``
+was related to itself, with negative delays, because it is a generated clock
+on an output port.
 
 The views target now writes each mode's constraints and each corner's model in
-a session of its own, scales the SPEF of each corner by its capacitance unit,
-and builds each model from its own corner's SPEF. The model session drops the
+a separate session, scales the SPEF of each corner by its capacitance unit,
+and builds each model from the SPEF of its corner. The model session drops the
 generated clock, so that ``clk_out`` gets its arcs from ``clk_adc``, and keeps
 only the sense of each arc that the inverting clock path makes. The finish
-stage runs the same timing model script, so its models change with it. The scaled SPEF
-files equal sign-off's own extraction of ``eco-2``
+stage runs the same timing model script, so its models change with it. The
+scaled SPEF files equal sign-off's extraction of ``eco-2``
 (``build/signoff_eco2/parasitics``) byte for byte, apart from the date line,
 and the model sessions read the same worst slack as sign-off:
 
@@ -173,9 +173,9 @@ Not run
 
 No simulation was annotated with delays. The chain list was written by a
 placement run after ``eco-2`` was built. The scan check matched every flop of
-it by name and position in the ``eco-2`` netlist, so it holds for that
-layout. ``make check-scan`` was not used, because its prerequisites include
-the placed database, whose rules would have rebuilt the flow, and the scan and
-four-state tools ran directly with the arguments that make gives them. The
-MBIST check ran as ``make check-mbist-gates
-FINAL_NETLIST=build/views_dev/views/bpm_chip.v CHECKS_DIR=build/views_dev/checks``.
+it by name and position in the ``eco-2`` netlist, so it holds for that layout.
+``make check-scan`` was not used, because its prerequisites include the placed
+database, whose rules would have rebuilt the flow, and the scan and four-state
+tools ran directly with the arguments that make gives them. The MBIST check ran
+as ``make check-mbist-gates FINAL_NETLIST=build/views_dev/views/bpm_chip.v
+CHECKS_DIR=build/views_dev/checks``.

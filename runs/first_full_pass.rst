@@ -36,12 +36,12 @@ Sign-off
 --------
 
 The run had not ended when this record was written, because the DRC deck was
-still in its last extra-rule tiles. Its reports up to then showed the seal-ring pads'
-Pad.fR markers (which sign-off notes and does not count), 28 fill-density
-markers (M1Fil.h to M5Fil.h), AFil.g, AFil.g2, GFil.g and M2.j from the
-density deck, and Slt.c.TM1 (3) and Slt.c.TM2 (7) from the extra rules. The
-fill does not reach the Activ and GatPoly densities, and the wide supply
-straps carry no slots. These stand in the pending list.
+still in its last extra-rule tiles. Its reports up to then showed the seal-ring
+pads' Pad.fR markers (which sign-off notes and does not count), 28 fill-density
+markers (M1Fil.h to M5Fil.h), AFil.g, AFil.g2, GFil.g and M2.j from the density
+deck, and Slt.c.TM1 (3) and Slt.c.TM2 (7) from the extra rules. The fill does
+not reach the Activ and GatPoly densities, and the wide supply straps carry no
+slots. These stand in the pending list.
 
 These checks passed: lock, design, size, bench (8 runs, 100% bucket rate),
 coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
@@ -69,12 +69,12 @@ Diagnosis
 The setup misses are long wires, not long logic. In the worst path a
 ``sg13g2_nor2_1`` drives 263 fF (3.3 ns of slew) and a ``sg13g2_o21ai_1``
 drives 304 fF (4.5 ns of slew), and the two ends of these nets lie 350 to
-370 um apart. Placement at a density of 0.55 on a pad-limited die spreads the pilot
-unit's cone over a wide area, and the flow repaired slew and timing last on
-placement estimates, before the tree. Nothing repaired them on the routed
-wires. The capacitance misses are the same kind of net: the MBIST collar's
-read and address registers, which synthesis merged across all eight collars,
-drive about 600 fF across the die.
+370 um apart. Placement at a density of 0.55 on a pad-limited die spreads the
+pilot unit's cone over a wide area, and the flow repaired slew and timing last
+on placement estimates, before the tree. Nothing repaired them on the routed
+wires. The capacitance misses are the same kind of net: the MBIST collar's read
+and address registers, which synthesis merged across all eight collars, drive
+about 600 fF across the die.
 
 The hold misses are few and small (at most 0.21 ns), on a scan input of a
 pilot register and on a lane register pair, which the routed wires moved off
@@ -92,8 +92,9 @@ A timing ECO stage (``flow/scripts/eco.tcl``) now runs on the routed database
 between routing and finishing. It reads the parasitics of the last sign-off
 run, repairs slew, capacitance and fanout, then setup and hold on global-route
 estimates for the touched nets, destroys the wires of every net on a new,
-resized or moved cell, and routes them again with antenna repair. The run record *Timing ECO on the
-first full pass* gives its result, which took setup from -4.19 to -2.10 ns.
+resized or moved cell, and routes them again with antenna repair. The run
+record *Timing ECO on the first full pass* gives its result, which took setup
+from -4.19 to -2.10 ns.
 
 Project checks on this layout
 -----------------------------

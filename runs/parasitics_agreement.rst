@@ -8,10 +8,10 @@ before the sign-off ECO aimed at the wrong figures.
 Cause
 -----
 
-Sign-off's SPEF of the ``eco-2`` layout and the flow's extraction of the
-same database were compared byte for byte. Below the header they are
-identical, with the same rules, the same wire resistances and the 20 ohm vias
-of the technology LEF. The difference lies in one header line. Sign-off writes the nominal
+Sign-off's SPEF of the ``eco-2`` layout and the flow's extraction of the same
+database were compared byte for byte. Below the header they are identical, with
+the same rules, the same wire resistances and the 20 ohm vias of the technology
+LEF. The difference lies in one header line. Sign-off writes the nominal
 extraction with a capacitance unit of 1.12 pF at the slow corner and 0.88 pF at
 the fast one, which is its maximum and minimum RC, and 1 pF at typical::
 

@@ -33,7 +33,7 @@ internal path is the mean update of the pilot unit, a variable right shift by
 macro's read (9.48 ns access at the slow corner).
 
 Scan replacement gave 5,609 flops in four chains of 1,402 to 1,403, with 18
-lockup latches where a chain passes between clock branches (``clk_adc``, the SPI branch
-behind the clock multiplexer, and the sixteen gated mask words).
+lockup latches where a chain passes between clock branches (``clk_adc``, the
+SPI branch behind the clock multiplexer, and the sixteen gated mask words).
 
 Hold, clock trees, routing and DRC were not run here.

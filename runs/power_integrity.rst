@@ -4,12 +4,11 @@ Power integrity at 1.25 times peak
 The core grid (*Chervil-BPM specification*, section Power grid) takes VDD and
 VSS from five pads each into 10 um rings, spreads them over 5 um TopMetal1 and
 TopMetal2 straps every 100 um, Metal5 strap pairs over the SRAMs and the Metal1
-rails, and leaves the keep-out at the southeast corner without straps. This
-record gives its static drop and DC current density at 1.25 times peak power
-on the layout of ``eco-2``, as the project's own check measures them. Both
-figures are well inside their targets. The worst current density is on the
-Metal1 rails where they join the ring next to a VSS pad, at 88% of the
-allowance.
+rails, and leaves the keep-out at the southeast corner without straps. At
+1.25 times peak power on the layout of ``eco-2``, the project's IR check reads
+a static drop and a DC current density well inside their targets. The worst
+current density is on the Metal1 rails where they join the ring next to a VSS
+pad, at 88% of the allowance.
 
 Results
 -------
@@ -45,7 +44,7 @@ the ``eco-2`` netlist. It took 22 minutes::
      - 11.0%, TopMetal1 pin of ``u_pad_vss_east`` at (2426.0, 2098.0)
 
 MBIST with all eight macros running reads 6.77 mV (0.564%) on VDD and
-6.38 mV (0.531%) on VSS at 1.25 times its own power, with its worst current
+6.38 mV (0.531%) on VSS at 1.25 times its power, with its worst current
 density also on a VSS rail at the west ring (79.6%).
 
 What the figures rest on
@@ -112,14 +111,14 @@ maps were made by ``tools/check_ir.py`` in the run above.
 .. image:: power_drop_vss.png
 
 The keep-out stops the TopMetal1 straps east of x = 2034 um at its top edge
-(y = 706 um) and the TopMetal2 straps below that edge at x = 1945 um. The
-rows above it are therefore fed by the TopMetal2 straps that run from ring to
-ring, and the rings carry current around it. On VDD the south ring carries
-2.8 mA (at 1.25 times) east from ``u_pad_vdd_south_1`` below the keep-out,
-and the east ring carries 1.6 to 2.0 mA north past it into those straps. VSS does the same with 2.5 to 2.8 mA
-below the keep-out. The cells above the keep-out see 4.7 to 6.0 mV on VDD and
-4.1 to 5.8 mV on VSS, while the worst drop lies in the channels between the
-macro columns.
+(y = 706 um) and the TopMetal2 straps below that edge at x = 1945 um. The rows
+above it are therefore fed by the TopMetal2 straps that run from ring to ring,
+and the rings carry current around it. On VDD the south ring carries 2.8 mA (at
+1.25 times) east from ``u_pad_vdd_south_1`` below the keep-out, and the east
+ring carries 1.6 to 2.0 mA north past it into those straps. VSS does the same
+with 2.5 to 2.8 mA below the keep-out. The cells above the keep-out see 4.7 to
+6.0 mV on VDD and 4.1 to 5.8 mV on VSS, while the worst drop lies in the
+channels between the macro columns.
 
 Worst instance and its feed
 ---------------------------
@@ -144,9 +143,9 @@ Worst instance and its feed
      - ``u_pad_vss_east``, 969 um away
 
 The path is the one that carries most of the instance's current, found on the
-solver's own resistor network. Sums of current times resistance along such
-paths match the solver's drops within 0.06 mV at every pin. The VDD path, from the
-instance out to the pad:
+resistor network of the solver. Sums of current times resistance along such
+paths match the solver's drops within 0.06 mV at every pin. The VDD path runs
+from the instance out to the pad as follows.
 
 .. list-table::
    :header-rows: 1
@@ -667,18 +666,18 @@ stay below 12%.
      - pin of ``u_pad_vss_west``, 18 um
 
 The 65 um pad straps carry 18 to 21 mA each and use under 3% of their
-allowance. The pad ring cells' own supply pins are judged too, at the width of
+allowance. The supply pins of the pad ring cells are judged too, at the width of
 their pin shapes in the LEF. The worst of them is a 1 um pin of the filler
 ``IO_FILL_IO_SOUTH_15_62`` at 15.5%.
 
-Changes to the own check
-------------------------
+Changes to the project's check
+------------------------------
 
-Before this record the own check solved the grid at 67.7 mW for the workload,
-and with the layer resistances that it found in the database. The flow's
-``set_layer_rc`` writes the platform's fit for signal wires into the
-database's technology layers, so the solver saw Metal1 ten times and the vias
-a tenth as resistive as the LEF states. The session now prints and replaces
+Before this record the project's check solved the grid at 67.7 mW for the
+workload, and with the layer resistances that it found in the database. The
+flow's ``set_layer_rc`` writes the platform's fit for signal wires into the
+database's technology layers, so the solver saw Metal1 ten times and the vias a
+tenth as resistive as the LEF states. The session now prints and replaces
 them::
 
     ir: Metal1 resistance 1.367321603452155 in the database, 0.135 in the LEF
@@ -722,16 +721,16 @@ load on the old resistances.
      - 0.480%, 0.459% against 0.481%, 0.459%
 
 With the LEF's resistances the rails carry more of the current near the rings,
-which raises their density. At 1 times the load the own check now reads the
-same drop as sign-off's ir check on the same layout (5.76 mV against
+which raises their density. At 1 times the load the project's check now reads
+the same drop as sign-off's ir check on the same layout (5.76 mV against
 5.77 mV on VDD, 5.51 mV on VSS in both).
 
 Limits of the model
 -------------------
 
 The solver joins each cell's supply pin to every rail node under it, and all
-supply pins of a macro to one node, at 1 mohm. A rail under a wide cell and a
-macro's own supply metal therefore have almost no resistance in the model,
+supply pins of a macro to one node, at 1 mohm. A rail under a wide cell and the
+supply metal inside a macro therefore have almost no resistance in the model,
 and the drop along rails and across the macros reads low by an amount that
 was not measured. Sign-off's ir check uses the same solver and shares this.
 The pad cells are likewise joined at one node, so nothing inside a pad cell

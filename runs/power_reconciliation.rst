@@ -1,12 +1,13 @@
 Power reconciliation
 ====================
 
-The project's own IR check and sign-off's power check read different power for
-the same sustained workload at the typical corner: 67.7 mW against 93.2 mW on
-the layout of ``full-2``, and 67.7 mW against 93.24 mW on ``eco-2``. Both read
-the same activity. The own check left out the extracted wire capacitance and
-the pad cells, and these two account for the difference to within 0.3%. The
-own check was corrected, and its power now agrees with sign-off's.
+The project's IR check and sign-off's power check read different power for
+the same sustained workload at the typical corner. The project's check read
+67.7 mW against 93.2 mW on the layout of ``full-2``, and 67.7 mW against
+93.24 mW on ``eco-2``. Both read the same activity. The project's check left
+out the extracted wire capacitance and the pad cells, and these two account
+for the difference to within 0.3%. The check was corrected, and its power now
+agrees with sign-off's.
 
 Inputs of each side
 -------------------
@@ -16,13 +17,14 @@ Inputs of each side
    :widths: 16 42 42
 
    * - input
-     - own IR check before this record
+     - project's IR check before this record
      - sign-off power check
    * - activity
      - SAIF that Verilator dumps from ``Vgate_bench +test=workload`` on the
        final netlist over 145,667.9 to 366,380.7 ns (19,434 cycles), read with
        ``read_saif -scope dut``
-     - its own toggle count of the same bench run on its flattened netlist,
+     - a toggle count of its own from the same bench run on its flattened
+       netlist,
        over 145,668 to 366,381 ns, set on every pin
    * - clock activity
      - from the SAIF, with two transitions a cycle on ``clk_adc``. The clock
@@ -56,18 +58,18 @@ Inputs of each side
 The activity was compared pin by pin on a sample of 6,444 pins (every 25th).
 Every pin agrees within one transition over the window, except the macros'
 read-data outputs (``A_DOUT``). The SAIF holds their toggles, but after
-``read_saif`` these pins read zero activity, so the own check misses the
-switching power of the nets that the macros drive (0.08 mW). The cause was
-not found.
+``read_saif`` these pins read zero activity, and the project's check therefore
+misses the switching power of the nets that the macros drive (0.08 mW). The
+cause was not found.
 
 Step by step
 ------------
 
 Each step below was one OpenROAD session on the ``eco-2`` layout with the
-workload's SAIF from the own check, at the typical corner. The last row gives
-the figures of sign-off's complete run on ``eco-2``
-(``signoff run signoff/bpm_chip.toml -D layout=build/bpm_chip_eco``, verdict
-OPEN on electrical alone). Power is in mW.
+workload's SAIF from the project's check, at the typical corner. The last row
+gives the figures of sign-off's complete run on ``eco-2`` (``signoff run
+signoff/bpm_chip.toml -D layout=build/bpm_chip_eco``, verdict OPEN on
+electrical alone). Power is in mW.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +81,7 @@ OPEN on electrical alone). Power is in mW.
      - macro
      - pad
      - total
-   * - 1. own check before: cells and macros, no parasitics
+   * - 1. project's check before, cells and macros without parasitics
      - 22.76
      - 20.20
      - 0.00
@@ -100,7 +102,7 @@ OPEN on electrical alone). Power is in mW.
      - 24.72
      - 17.45
      - 93.30
-   * - 4. with propagated clocks (the own check now)
+   * - 4. with propagated clocks (the project's check now)
      - 24.14
      - 11.74
      - 14.92
@@ -118,8 +120,9 @@ OPEN on electrical alone). Power is in mW.
 *Wire capacitance.* Step 2 adds 7.81 mW, all of it switching power (8.45 to
 16.22 mW).
 
-*Pads.* Step 3 adds 17.82 mW. Of this, 17.45 mW is the pad cells' own power:
-15.32 mW of switching into the board loads and 2.12 mW internal. ``clk_out``
+*Pads.* Step 3 adds 17.82 mW. Of this, 17.45 mW is drawn by the pad cells
+themselves, 15.32 mW of switching into the board loads and 2.12 mW
+internal. ``clk_out``
 alone draws 10.89 mW, of which 9.59 mW is 10 pF charged to 3.3 V at
 88.05 MHz, and the eight ``out_data`` pads draw 6.35 mW. This current comes
 from IOVDD. The other 0.37 mW is internal power of the registers (0.21 mW)
@@ -141,7 +144,7 @@ Load on the core grid
 
 The pads draw their drive current from IOVDD, and sign-off's ir check leaves
 their power off the core grid. The core grid carries the total less the pads:
-75.53 mW in the own check and 75.80 mW in sign-off's ir check, whose log
+75.53 mW in the project's check and 75.80 mW in sign-off's ir check, whose log
 reads::
 
     Net              : VDD
@@ -155,8 +158,8 @@ MBIST
 The earlier MBIST figure of 51.4 mW had the same two omissions, and it was
 averaged over the whole first MBIST of the bench. The two-port macros finish
 their two March C- passes after 10,240 cycles, while the single-port macro
-runs for 20,480, so for half of that window only one macro ran. The own check
-now takes MBIST over the 10,236 cycles from four cycles after ``BIST_EN``
+runs for 20,480, so for half of that window only one macro ran. The project's
+check now takes MBIST over the 10,236 cycles from four cycles after ``BIST_EN``
 rises, while all eight macros run. A dump of the 150 cycles that follow that
 span shows no enable on the two-port macros' BIST ports, and within the span
 their port A and port B BIST enables are each high half of the time.

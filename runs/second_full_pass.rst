@@ -3,7 +3,7 @@ Second full pass
 
 ``full-2`` rebuilt the layout from the placed database of the frozen RTL
 (commit e1b7232) with the stage scripts of commit e49c94f: clock tree,
-routing, a two-session timing ECO and finishing. It answers the causes that
+routing, a two-session timing ECO and finishing. It addresses the causes that
 ``full-1`` and ``eco-1`` left open. The sign-off figures below come from
 ``signoff run signoff/bpm_chip.toml -j 12 --record`` on its finished layout.
 
@@ -12,15 +12,15 @@ routing, a two-session timing ECO and finishing. It answers the causes that
 Causes and fixes
 ----------------
 
-*Gated registers clocked early.* The tree stage meant to hang every side
-branch of ``clk_adc`` on the register tree, but it split the clock at the
-pad's own net. The trunk buffers leave that net a single load, so the branch
-of the mask unit's 16 clock gates counted as part of the register tree, and
-its 512 registers were clocked 1.3 ns before the register mean (2.38 against
-3.62 ns at the slow corner, measured on the tree of ``full-1``). The split
-now walks down the trunk to the point where the two trees part. A tree-only
-trial on the same placement put the mask registers at 3.89 ns against a mean
-of 3.74 ns, and the tree stage needed 600 hold cells instead of 770.
+*Gated registers clocked early.* The tree stage meant to hang every side branch
+of ``clk_adc`` on the register tree, but it split the clock at the net of the
+pad itself. The trunk buffers leave that net a single load, so the branch of
+the mask unit's 16 clock gates counted as part of the register tree, and its
+512 registers were clocked 1.3 ns before the register mean (2.38 against
+3.62 ns at the slow corner, measured on the tree of ``full-1``). The split now
+walks down the trunk to the point where the two trees part. A tree-only trial
+on the same placement put the mask registers at 3.89 ns against a mean of
+3.74 ns, and the tree stage needed 600 hold cells instead of 770.
 
 *No repair on wires before detailed routing.* ``full-1`` repaired last on
 placement estimates. At global routing its worst path read -5.16 ns, and the
@@ -75,31 +75,29 @@ Flow
        12 minutes each, 0 antenna nets, 227 diodes
    * - ECO, flow session
      - 115 instances changed, 176 nets routed again; 0.137 ns setup and
-       0.051 ns hold on the flow's own extraction
+       0.051 ns hold on the flow's extraction
    * - ECO, shift session
      - 11 instances changed, 14 nets routed again; 0.051 ns hold
 
-Two ECO runs of this pass stopped before the one above. The first failed on
-a Tcl error because its script was edited while it ran. The second stopped in
+Two ECO runs of this pass stopped before the one above. The first failed on a
+Tcl error because its script was edited while it ran. The second stopped in
 detailed routing with DRT-1010 (non-orthogonal wires): the session had
-extracted the routed wires before the repair, and the extraction reorders
-them. The ECO now reports its starting
-slack on global-route estimates and saves each session's database ahead of
-its closing extraction. The same cause explains the landings of ``eco-1``:
-extraction drops the router's minimum-area patches, and ``eco-1`` saved its
-database after extracting. On ``full-2`` the fill script found no landing to
-grow.
+extracted the routed wires before the repair, and the extraction reorders them.
+The ECO now reports its starting slack on global-route estimates and saves each
+session's database ahead of its closing extraction. The same cause explains the
+landings of ``eco-1``, because extraction drops the router's minimum-area
+patches and ``eco-1`` saved its database after extracting.
 
 Sign-off
 --------
 
-The run took 101 minutes on 12 jobs and ended with these lines. DRC passed
-on every deck, 863 rules and the density deck: the only markers are the 946
-Pad.fR markers inside the pad cells, which sign-off does not count. drc
-failed only on the pending row of the fill, which nothing failed under any
-more. electrical failed in the same way on the fanout row, besides its slew
-and capacitance misses, which the pending list holds. The record check wrote
-the run's 16 figures to ``runs/signoff.csv``.
+The run took 101 minutes on 12 jobs and ended with these lines. DRC passed on
+every deck (863 rules and the density deck). The only markers are the 946
+Pad.fR markers inside the pad cells, which sign-off does not count. The drc
+check failed only because nothing failed any more under the pending row of the
+fill. The electrical check failed in the same way on the fanout row, besides
+its slew and capacitance misses, which the pending list holds. The record check
+wrote the run's 16 figures to ``runs/signoff.csv``.
 
 ::
 
@@ -138,17 +136,18 @@ at the typical corner, and ir reads 0.48092% on VDD and 0.45875% on VSS
       fail hold/func/fast_1p32V_m40C: -0.016122 ns, u_core.u_stream.out_valid to
         u_core.u_position.scale_sum_8[0][24] (SCD); 2 of 12420 endpoints miss
 
-The fanout and DRC rows were removed from the pending list. The own checks
-ran on the same layout and passed: scan flush through the four chains and one capture, four-state after reset on RTL
-and netlist, MBIST on the netlist with the ``BIST_EN`` rule, IR and current
-density at 1.25 times both workloads (0.682% drop at worst, 32.6% of the
-allowed current density), and TopMetal2 spacing (no place under 5 um).
+The fanout and DRC rows were removed from the pending list. The project's
+checks ran on the same layout and passed: scan flush through the four chains
+and one capture, four-state after reset on RTL and netlist, MBIST on the
+netlist with the ``BIST_EN`` rule, IR and current density at 1.25 times both
+workloads (0.682% drop at worst, 32.6% of the allowed current density), and
+TopMetal2 spacing (no place under 5 um).
 
-The own IR script takes its power from the gate-level bench's activity and
+The project's IR script takes its power from the gate-level bench's activity and
 reads 67.7 mW for the workload, where sign-off's power check reads 93.2 mW on
 the same workload at the same corner. The two were not reconciled in this
 pass. Scaled to sign-off's power, the drop at 1.25 times is about 0.6%, still
-well inside the 2% target, and sign-off's own ir check passes at 0.48%.
+well inside the 2% target, and sign-off's ir check passes at 0.48%.
 
 .. list-table::
    :header-rows: 1
@@ -180,21 +179,21 @@ well inside the 2% target, and sign-off's own ir check passes at 0.48%.
 
 Setup is no better than ``eco-1``, although the flow read +0.137 ns after its
 ECO. The worst paths run in the position unit, whose cone the placer put on
-both sides of the ``u_acc_s`` SRAM: ``place10745`` at (2075, 1315) drives
-loads at y 975 to 1319, and its net carries 229 fF. Sign-off extracts with its
-own rules and 20 ohm vias, and reads these nets up to 2 ns slower than the
-flow's extraction. Two fixes follow. A last ECO now repairs on sign-off's own
-parasitics of the finished layout (``make eco-signoff``), and the placement
-of the position and pilot units has to keep each cone on one side of the
-SRAMs, which needs a new placement and routing.
+both sides of the ``u_acc_s`` SRAM. For example, ``place10745`` at (2075, 1315)
+drives loads at y 975 to 1319, and its net carries 229 fF. Sign-off extracts
+with its own rules and 20 ohm vias, and reads these nets up to 2 ns slower than
+the flow's extraction. Two fixes follow. A last ECO now repairs on the
+parasitics that sign-off extracts from the finished layout (``make
+eco-signoff``), and the placement of the position and pilot units has to keep
+each cone on one side of the SRAMs, which needs a new placement and routing.
 
 ECO on sign-off parasitics
 --------------------------
 
 ``eco-2`` ran ``flow/scripts/eco_signoff.tcl`` (commit 4700691) on the
 finished database of ``full-2`` with the parasitics that the complete sign-off
-run had extracted from it, then finishing under ``build/bpm_chip_eco``. Its
-starting slack equalled sign-off's, which the flow's own extraction had not:
+run had extracted from it, then finishing under ``build/bpm_chip_eco``.
+Unlike the flow's extraction, its starting slack equalled sign-off's:
 
 ::
 
@@ -208,15 +207,15 @@ starting slack equalled sign-off's, which the flow's own extraction had not:
     eco: antenna violations (nets) 0
 
 The setup repair sized 45 cells up and swapped pins on 15, with a margin of
-0.4 ns that stands in for the 12% of capacitance that sign-off adds at the
-slow corner. It placed no buffer, because a buffer on a routed net has no
-wire of its own until the router lays it. Timing was judged with
-``signoff run signoff/bpm_chip.toml -D layout=build/bpm_chip_eco --only
-parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,placement,antenna``.
-DRC, LVS, power and IR of sign-off were not run on ``eco-2``. The own checks
-ran on its layout and netlist and passed: scan flush, four-state, MBIST with
-the ``BIST_EN`` rule, IR and current density (0.682% and 32.6% at worst, as in
-``full-2``) and TopMetal2 spacing.
+0.4 ns that stands in for the 12% of capacitance that sign-off adds at the slow
+corner. It placed no buffer, because a buffer on a routed net has no wire of
+its own until the router lays it. Timing was judged with ``signoff run
+signoff/bpm_chip.toml -D layout=build/bpm_chip_eco
+--only parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,placement,antenna``.
+DRC, LVS, power and IR of sign-off were not run on ``eco-2``. The project's
+checks ran on its layout and netlist and passed: scan flush, four-state, MBIST
+with the ``BIST_EN`` rule, IR and current density (0.682% and 32.6% at worst,
+as in ``full-2``) and TopMetal2 spacing.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +239,8 @@ the ``BIST_EN`` rule, IR and current density (0.682% and 32.6% at worst, as in
      - 45, worst logic net 402 fF
      - 36, worst logic net 381 fF
 
-The setup and hold figures of ``runs/signoff.csv`` were then renewed from
-this layout with ``signoff run signoff/bpm_chip.toml -D layout=build/bpm_chip_eco
+The setup and hold figures of ``runs/signoff.csv`` were then renewed from this
+layout with ``signoff run signoff/bpm_chip.toml -D layout=build/bpm_chip_eco
 --only parasitics,corners,slack --record`` (slack 63 of 63 items passed,
 setup +0.32691 ns, hold +0.048981 ns). Its other figures are those of
 ``full-2``.

@@ -51,14 +51,14 @@ bits):
      - 300
 
 The same count at 16, 18 and 20 bits gave 52,000, 53,341 and 54,613 logic
-cells, about 650 cells a bit, where the estimate assumed 950. The pilot units, with their
-two multiplies, dithered mean update and 560 flops each, and the position unit
-with four multiplies, account for most of the difference.
+cells, about 650 cells a bit, where the estimate assumed 950. The pilot units,
+with their two multiplies, dithered mean update and 560 flops each, and the
+position unit with four multiplies, account for most of the difference.
 
-No setting reaches 31,000. ``GAIN_WIDTH`` was therefore set to 16, the
-nearest, and the planned size in the specification was corrected to the count
-at 16 bits. The flat synthesis at 16 bits (commit bd8181e) has 51,810 cells, of which 94 are
-pads and macros and about 2,200 are buffers. Nothing was padded or cut.
+No setting reaches 31,000. ``GAIN_WIDTH`` was therefore set to 16, the nearest,
+and the planned size in the specification was corrected to the count at 16
+bits. The flat synthesis at 16 bits (commit bd8181e) has 51,810 cells, of which
+94 are pads and macros and about 2,200 are buffers. Nothing was padded or cut.
 
 One synthesis setting came from this run. With ORFS's defaults the slow
 Liberty's wire-load selection picked the 500k model for the whole chip, and

@@ -3,9 +3,9 @@ Third full pass
 
 Run ``full-3`` rebuilt the layout from placement with the frozen RTL
 (e1b7232) and the synthesis, floorplan, scan and power grid of ``full-2``,
-whose inputs had not changed. Stage scripts: commit db28b01 for placement,
-clock tree and routing, b85b0e2 and 4bb9e22 for the ECO. Every stage ran on
-eight threads under ``build/full3``.
+whose inputs had not changed. The stage scripts were those of commit db28b01
+for placement, clock tree and routing, and of b85b0e2 and 4bb9e22 for the
+ECO. Every stage ran on eight threads under ``build/full3``.
 
 Placement
 ---------
@@ -83,8 +83,8 @@ Routing
 
 The global-route figures now use sign-off's corner capacitance and the LEF's
 via resistance, at all three corners. The counts of slew and capacitance
-violations include the pads' board loads, which sign-off judges by the pads'
-own tables. The worst setup path at global route was the recovery check from
+violations include the pads' board loads, which sign-off judges by the tables
+of the pads. The worst setup path at global route was the recovery check from
 ``spi_cs_n`` to the SPI shift register. Detailed routing took 26 minutes and
 two antenna rounds 11 and 10 minutes.
 
@@ -93,7 +93,7 @@ ECO
 
 The flow session sized two clock wire buffers up to ``sg13g2_buf_8``
 (``max_length20396`` from buf_4, ``wire20409`` from buf_2), repaired on the
-global routes and routed 98 nets again. On its own extraction, now equal to
+global routes and routed 98 nets again. On its extraction, which now equals
 sign-off's, it read::
 
     setup slack after the ECO 0.383 ns
@@ -148,12 +148,12 @@ electrical``. The run's ``--record`` wrote its 16 figures to
     PASS  lvs          25 of 25 items passed
 
 ``repair_design`` had left the capacitance misses, because on a routed net it
-neither buffers nor sized the ``sg13g2_buf_1`` drivers. The own checks ran on
-the same layout and netlist and passed: scan flush through all four chains
-with one capture, four-state, MBIST on gates with the ``BIST_EN`` rule and
-with the injected fail reported (pass 2, entry 300), IR and current density,
-TopMetal2 spacing and register skew; the floorplan check passed on the placed
-database.
+neither buffers nor sizes the ``sg13g2_buf_1`` drivers. The project's checks
+ran on the same layout and netlist and passed: scan flush through all four
+chains with one capture, four-state, MBIST on gates with the ``BIST_EN`` rule
+and with the injected fail reported (pass 2, entry 300), IR and current
+density, TopMetal2 spacing and register skew. The floorplan check passed on
+the placed database.
 
 Second sign-off ECO (eco-4 and eco-5)
 -------------------------------------
@@ -186,12 +186,11 @@ database as ``final/bpm_chip.odb``)::
         fail pending/slew/*: nothing fails under the pending row bpm_chip:electrical:slew/*: remove the row
     figures: period_ns=11.357 setup_slack_ns=0.36864 hold_slack_ns=0.052631
 
-Slew and capacitance are clean at every corner in every mode, so both
-pending rows are removed. The finish stage of ``eco-5`` was still running when
-the session's time ran out, and its layout has not been through DRC, LVS,
-routing, antenna, power or IR sign-off, nor the own checks. Those, and one
-``make signoff`` from a clean checkout with the release run, are the next
-work.
+Slew and capacitance are clean at every corner in every mode, so both pending
+rows are removed. The finish stage of ``eco-5`` had not ended when this record
+was written, and its layout has not been through DRC, LVS, routing, antenna,
+power or IR sign-off, nor the project's checks. Those, and one ``make signoff``
+from a clean checkout with the release run, are the next work.
 
 .. list-table::
    :header-rows: 1
@@ -221,12 +220,12 @@ work.
      - 10; 3 and 1
      - 9; 2 and 0
      - 0; 0 and 0
-   * - register skew, own check (slow)
+   * - register skew, project check (slow)
      - 1.405 ns
      - not measured
      - 0.787 ns
      - 0.779 ns
-   * - IR drop at 1.25 x peak, own check (VDD, VSS)
+   * - IR drop at 1.25 x peak, project check (VDD, VSS)
      - 0.600%, 0.574%
      - not measured
      - 0.568%, 0.554%
