@@ -205,10 +205,9 @@ reviewed against the same cases.
      - The specification held gain writes for 8 cycles after a marker out of
        place, but a gain word is read at one edge and written 9 edges later
        (address register, read-data register, the 7-cycle update, the
-       write). A restart
-       at a count of 9 re-read buckets 0 and 1 in the cycles of their old
-       writes, and an SPI write taking a held slot landed after the new read
-       and was overwritten by the next update.
+       write). A restart at a count of 9 re-read buckets 0 and 1 in the
+       cycles of their old writes, and an SPI write taking a held slot landed
+       after the new read and was overwritten by the next update.
      - serious
      - The updates of the 9 buckets read before the restart are dropped, bucket
        0's update goes ahead, and an SPI write waiting on a dropped slot moves
