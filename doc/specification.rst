@@ -41,12 +41,13 @@ Size
 
 The design was first estimated at about 31,000 cells with an 18-bit gain
 word. The first synthesis at full size (run record *First synthesis and gain
-width*) counted 55,502 cells at G = 18, most of them in the four pilot units
-(about 5,700 each) and the position unit (about 12,900), and the gain word
-moved about 530 cells a bit. No width in the accepted range comes near 31,000.
-``GAIN_WIDTH`` is therefore set to 16, the nearest, and the planned size is
-corrected to the count at that width, which the run record gives. The design
-is neither padded nor cut to reach a number.
+width*) counted 53,062 cells at G = 18, of which 50,783 were logic cells. Most
+of them are in the four pilot units (about 5,460 logic cells each) and the
+position unit (about 12,500), and the gain word moves about 650 cells a bit.
+No width in the accepted range comes near 31,000. ``GAIN_WIDTH`` is therefore
+set to 16, the nearest, and the planned size is corrected to the count at that
+width, which the run record gives. The design is neither padded nor cut to
+reach a number.
 
 Data flow
 ---------
