@@ -1,6 +1,6 @@
 # Chervil-BPM checks beside sign-off
 
-# Each check-NAME has a check-NAME-bad that must see the check fail on a broken input
+# Pair each check with a -bad target that must fail on a broken input
 .PHONY: checks checks-bad check-scan check-scan-bad check-xprop check-xprop-bad check-ir check-ir-bad \
   check-tm2 check-tm2-bad check-mbist-gates check-mbist-gates-bad check-skew check-skew-bad
 
@@ -126,7 +126,7 @@ check-tm2-bad:
 	diff tests/cases/tm2_bad.expected $(CHECKS_DIR)/tm2_bad/report.txt
 	@echo "check-tm2-bad: the check found exactly the two close pairs"
 
-# Small picture of the finished layout for the run records
+# Draw the layout picture
 layout-picture: $(FINAL_ODB)
 	PICTURE_DB=$(FINAL_ODB) PICTURE_FILE=runs/final_layout.png $(CHECK_OPENROAD) tools/layout_picture.tcl
 

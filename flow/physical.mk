@@ -25,12 +25,8 @@ FINAL_STAMP = $(FINAL_DB:.odb=.inputs)
 THREADS = $(shell echo $$(( $(NUM_CORES) < 8 ? $(NUM_CORES) : 8 )))
 STAGE = BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) openroad -exit -no_init -threads $(THREADS)
 
-# A stage stamp holds its script with every file that the script sources or runs, found by
-# the stamp tool, the stamp of the stage before it, the thread count and the environment
-# variables that the scripts read. The thread count is kept because placement and routing
-# results change with it. Variables that the recipe or a stage session sets are left out.
-# A file that a script names only through a variable is not found, so list it after the
-# script on the stage's stamp line.
+# Stamp each stage with its inputs. The stamp tool does not find a file that a script names
+# only through a variable, so list such a file after the script on the stage's stamp line.
 STAGE_SETTINGS = --value threads=$(THREADS) --ignore-env BUILD_DIR,NUM_CORES,NETLIST,ECO_MODE,ECO_SOURCE_DB,ECO_PARASITICS \
   --ignore-env CTS_PHASE,CTS_MODE,CTS_CORNER,CORNER,DATABASE,QT_QPA_PLATFORM,SPEF_FILE,LIBERTY_FILE
 
@@ -118,9 +114,7 @@ check-floorplan-bad: $(PLACE_DB)
 	done < tests/cases/floorplan_bad.expected
 	@echo "check-floorplan-bad: the check failed on every broken target"
 
-# Timing ECO on sign-off's own parasitics of the finished layout, and the layout it gives.
-# Sign-off's extraction reads long nets up to 2 ns slower than the flow's, so the last
-# repair works on its figures.
+# Timing ECO on the parasitics that sign-off extracts from the finished layout
 ECO_BUILD = build/$(DESIGN)_eco
 ECO_PARASITICS = build/signoff/parasitics_pass1
 ECO_EXTRACT = signoff run $(CONFIG) --only parasitics --out $(ECO_PARASITICS)

@@ -60,7 +60,7 @@ proc bits {port width} {
 set core [box_of [$block getCoreArea]]
 lassign $core core_left core_bottom core_right core_top
 
-# Targets: pad order by side, macro orientation, halos, keep-out and utilization
+# Set the floorplan targets
 set pad_order(west) [concat [bits adc_a 12] u_pad_vdd_west clk_adc adc_marker u_pad_vss_west \
   [bits adc_b 12]]
 set pad_order(north) [concat [bits adc_c 12] u_pad_vdd_north u_pad_vss_north [bits adc_d 12]]
@@ -189,7 +189,7 @@ if {$straps_inside > 0} {
   fail "$straps_inside straps or vias in the keep-out"
 }
 
-# Macros: orientation, inside the core, on the grid, fixed, halos clear
+# Check the macros
 puts "Checking macros"
 set grid [$tech getManufacturingGrid]
 set halo_boxes {}
@@ -319,7 +319,7 @@ if {$high_signals > 0} {
   fail "$high_signals signal ports above Metal5"
 }
 
-# Scan chains from each planned input to its output, traced through the netlist
+# Trace each scan chain from its input to its output
 puts "Checking scan chains"
 proc pass_through {inst} {
   return [regexp {_(buf|inv|dlygate|dlyb|dllr|dllrq|antennanp)} [[$inst getMaster] getName]]

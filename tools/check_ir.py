@@ -282,9 +282,8 @@ def read_places(out):
     return places
 
 
-# Follow the current from the worst pin back to a bond pad over the solver's own network. The least sum of
-# |I R| over a path from a source is the pin's own drop, and it is reached along the path that carries the
-# current, because the voltage only falls along the flow.
+# Trace the current from the worst pin back to a bond pad. The path with the least sum of |I R| from a
+# source is the one that carries the current, because the voltage only falls along the flow.
 def feed_path(result, net, out, places, dbu):
     currents = {}
     for first, second, current in result["links"]:

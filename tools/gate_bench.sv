@@ -2,9 +2,8 @@
 
 `timescale 1ns/1ps
 
-// BIST_EN rule of the macro datasheets, which allow no read or write in the cycle before and the cycle after
-// BIST_EN changes. The rule also counts the BIST accesses of each port in every test, so that the order of the two
-// March passes of a two-port macro can be checked.
+// Check the BIST_EN rule and count BIST accesses. The macro datasheets allow no read or write in the cycle
+// before and the cycle after BIST_EN changes.
 module bist_enable_rule #(
   parameter string NAME = "",
   parameter int PORTS = 2
@@ -188,9 +187,8 @@ module gate_bench;
     .spi_miso(bench.spi_miso)
   );
 
-  // Read fault in u_acc_y for the fault run of the MBIST check. With +mbist_fault=A or B, bit 7 of the word that
-  // the port reads from entry +mbist_fault_entry in BIST reads back inverted. A port B fault shows only in the
-  // second March pass, which is the one that reads through port B.
+  // Invert one read bit of u_acc_y for the fault run (+mbist_fault=A or B, +mbist_fault_entry). A port B fault
+  // shows only in the second March pass, which reads through port B.
   initial begin
     string fault_port;
     int fault_entry;

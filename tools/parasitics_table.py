@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Join the slack lists of tools/parasitics_agreement.tcl into one table."""
+# Parasitics agreement table
 
 import argparse
 import csv
