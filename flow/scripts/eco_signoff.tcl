@@ -9,30 +9,7 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin 0.1
 set hold_margin 0.05
 
-# Read the finished database of the last pass, in the flow constraints
-puts "Reading $::env(ECO_SOURCE_DB)"
-read_db $::env(ECO_SOURCE_DB)
-read_timing_views {slow fast typ}
-set_dont_use $dont_use_cells
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_corner_rc slow
-set_corner_rc fast
-set_corner_rc typ
-
-# Keep the resizer off the stream outputs. With two corners loaded the forwarded clock's
-# latency mixes them, so these paths stay as the tree stage balanced them at one corner.
-set_false_path -to [get_ports {out_data[*] out_valid}]
-
-# Read the parasitics that sign-off extracted from that database, the last word on timing
-set spef_dir $::env(ECO_PARASITICS)
-read_spef -corner slow [lindex [glob $spef_dir/slow*.spef] 0]
-read_spef -corner fast [lindex [glob $spef_dir/fast*.spef] 0]
-read_spef -corner typ [lindex [glob $spef_dir/typ*.spef] 0]
-report_worst_slack -max
-report_worst_slack -min
+set board_pad_pins {u_pad_clk_out/pad u_pad_out_valid/pad g_out*u_pad_data/pad u_pad_spi_miso/pad}
 
 # Note every instance's master and place, to find what a repair touches
 proc note_instances {} {
@@ -43,12 +20,9 @@ proc note_instances {} {
   return $places
 }
 
-set board_pad_pins {u_pad_clk_out/pad u_pad_out_valid/pad g_out*u_pad_data/pad u_pad_spi_miso/pad}
-
-# The drivers of the pins over their slew or capacitance limit, from a report written here.
-# Returns the number of such pins and the drivers' names.
+# The drivers of the pins over their slew or capacitance limit in a report of the check
+# session. Returns the number of such pins and the drivers' names.
 proc violating_drivers {violation_report} {
-  tee -file $violation_report -quiet {report_check_types -max_slew -max_capacitance -violators}
   set handle [open $violation_report]
   set drivers {}
   set pins 0
@@ -162,6 +136,52 @@ proc route_changes {before} {
   return [list $changed_count [dict size $touched_nets]]
 }
 
+# Read the finished database of the last pass, or in a check session the ECO's routed copy,
+# in the flow constraints
+set check_session [info exists ::env(ECO_CHECK_DB)]
+if {$check_session} {
+  set source_db $::env(ECO_CHECK_DB)
+} else {
+  set source_db $::env(ECO_SOURCE_DB)
+}
+puts "Reading $source_db"
+read_db $source_db
+read_timing_views {slow fast typ}
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_corner_rc slow
+set_corner_rc fast
+set_corner_rc typ
+
+# Keep the resizer off the stream outputs. With two corners loaded the forwarded clock's
+# latency mixes them, so these paths stay as the tree stage balanced them at one corner.
+set_false_path -to [get_ports {out_data[*] out_valid}]
+
+# Check session: extract, then report slack and the pins over a limit. Extraction drops the
+# router's patches from the database, so it runs here on a copy and never in the ECO session.
+if {$check_session} {
+  set prefix $::env(ECO_CHECK_PREFIX)
+  extract_corner_parasitics $prefix {slow fast typ}
+  report_worst_slack -max
+  report_worst_slack -min
+  tee -file ${prefix}_electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set handle [open ${prefix}_slack.txt w]
+  puts $handle "[worst_slack -max] [worst_slack -min]"
+  close $handle
+  exit
+}
+
+# Read the parasitics that sign-off extracted from that database, the last word on timing
+set spef_dir $::env(ECO_PARASITICS)
+read_spef -corner slow [lindex [glob $spef_dir/slow*.spef] 0]
+read_spef -corner fast [lindex [glob $spef_dir/fast*.spef] 0]
+read_spef -corner typ [lindex [glob $spef_dir/typ*.spef] 0]
+report_worst_slack -max
+report_worst_slack -min
+
 # First pass on sign-off's parasitics: slew and capacitance, then setup by sizing and pin
 # swaps, since new buffers on a routed net get no wire of their own until the router lays
 # it, then hold
@@ -169,6 +189,7 @@ set before [note_instances]
 remove_fillers
 global_route -start_incremental
 repair_design
+tee -file $stage_dir/electrical_before.rpt -quiet {report_check_types -max_slew -max_capacitance -violators}
 lassign [violating_drivers $stage_dir/electrical_before.rpt] pins drivers
 size_up $drivers
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
@@ -181,13 +202,24 @@ puts "eco: pass 1, instances changed $changed_count, nets routed again $routed_c
 # or where the sizing itself loaded a driver too much. On eco-4 one such pin was left
 # (u_gain_a B_MEN, 0.609 ns against 0.595 ns at slow) and took a further ECO run.
 set max_passes 4
+set check_threads [expr {min($::env(NUM_CORES), 8)}]
 for {set pass 1} {1} {incr pass} {
-  extract_corner_parasitics $stage_dir/check_$pass {slow fast typ}
-  report_worst_slack -max
-  report_worst_slack -min
-  set setup_slack [worst_slack -max]
-  set hold_slack [worst_slack -min]
-  lassign [violating_drivers $stage_dir/electrical_after_$pass.rpt] pins drivers
+  set copy $stage_dir/check_$pass.odb
+  write_db $copy
+  set ::env(ECO_CHECK_DB) $copy
+  set ::env(ECO_CHECK_PREFIX) $stage_dir/check_$pass
+  puts "eco: checking pass $pass in a session of its own, log $stage_dir/check_$pass.log"
+  exec openroad -exit -no_init -threads $check_threads -log $stage_dir/check_$pass.log [info script] \
+    > $stage_dir/check_$pass.stdout 2>@1
+  unset ::env(ECO_CHECK_DB) ::env(ECO_CHECK_PREFIX)
+  file delete $copy
+  set handle [open $stage_dir/check_${pass}_slack.txt]
+  lassign [read $handle] setup_slack hold_slack
+  close $handle
+  if {![string is double -strict $setup_slack] || ![string is double -strict $hold_slack]} {
+    error "the check of pass $pass gave no slack"
+  }
+  lassign [violating_drivers $stage_dir/check_${pass}_electrical.rpt] pins drivers
   puts [format "eco: check after pass %d: %d pins over a slew or capacitance limit, setup %.3f ns, hold %.3f ns" \
     $pass $pins $setup_slack $hold_slack]
   if {$pins == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
@@ -196,6 +228,11 @@ for {set pass 1} {1} {incr pass} {
   if {$pass == $max_passes} {
     puts "eco: WARNING: $pins pins over a limit, setup $setup_slack ns and hold $hold_slack ns after $pass passes; sign-off judges what is left"
     break
+  }
+
+  # Repair on the check's parasitics
+  foreach corner {slow fast typ} {
+    read_spef -corner $corner $stage_dir/check_${pass}_$corner.spef
   }
   set before [note_instances]
   remove_fillers
