@@ -292,15 +292,29 @@ give the figures before and after.
      - Each stage is stamped with the hashes of its inputs and reruns only
        when they change or its last run did not finish.
      - ``make stamp-bad``
+   * - C8
+     - One sign-off ECO could leave a pin over its limit that only the next
+       extraction showed (``u_gain_a`` ``B_MEN`` after ``eco-4``), so closure
+       took three ECO runs. The first ECO that checked itself extracted in its
+       own session and saved a database without the router's patches, which
+       failed sign-off's routing check with 8,670 Metal2 minimum-area errors
+       (``eco-6``).
+     - serious
+     - The ECO stage checks each routing pass in a second OpenROAD session
+       on a written copy of the database, and repairs again until the check
+       is clean, for up to four passes.
+     - run ``release-1``, sign-off's routing and electrical checks (run
+       record *Release 1.0*)
 
 Layout results
 --------------
 
 The findings that need a layout were first judged on the second full pass
-(run ``full-2``) and its sign-off ECO (``eco-2``), and then on the third full
-pass and its sign-off ECO (``eco-3``), each with the complete sign-off run and
-the project's checks on the finished layout. The figures below are those
-of ``eco-3`` unless named otherwise.
+(run ``full-2``) and its sign-off ECO (``eco-2``), then on the third full pass
+and its sign-off ECO (``eco-3``), and last on the release layout
+(``release-1``), each with the complete sign-off run and the project's checks
+on the finished layout. The figures below are those of ``release-1`` unless
+named otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -309,9 +323,9 @@ of ``eco-3`` unless named otherwise.
    * - id
      - result
    * - R2, R8
-     - The workload draws 92.1 mW at the typical corner, of which 74.6 mW is on
-       the core grid and 17.4 mW in the pads. MBIST on all eight macros puts
-       72.9 mW on the grid, so sign-off power and IR use the workload. At 1.25
+     - The workload draws 92.06 mW at the typical corner, of which 74.62 mW is on
+       the core grid and 17.44 mW in the pads. MBIST on all eight macros puts
+       72.90 mW on the grid, so sign-off power and IR use the workload. At 1.25
        times the grid load the project's check reads 0.568% of static drop on
        VDD and 0.554% on VSS, and 76.9% of the allowed current density at worst
        (a VSS Metal1 rail at the east ring). Sign-off's power and ir checks
@@ -324,11 +338,13 @@ of ``eco-3`` unless named otherwise.
    * - R6
      - Hold on ``adc_*`` missed at the slow corner by up to 0.015 ns in
        ``full-2`` (``adc_b[11]``, ``adc_a[2]``) and passed at the fast corner.
-       In ``eco-2`` and ``eco-3`` hold passes in every mode and corner, by
-       0.049 and 0.052 ns at least.
+       In ``eco-2``, ``eco-3`` and ``release-1`` hold passes in every mode and
+       corner, by 0.049, 0.052 and 0.053 ns at least.
    * - R7
      - Hold on the macro data and mask pins passes at the slow and fast corners.
    * - S3
-     - Shift mode is timed with ``scan_en`` free. Setup passes in both runs.
+     - Shift mode is timed with ``scan_en`` free. Setup passes in every run
+       since ``full-2``.
        Hold missed by 0.084 ns at the slow corner in ``full-2`` on one MBIST
-       path that func mode shares, and passes in ``eco-2`` and ``eco-3``.
+       path that func mode shares, and passes in ``eco-2``, ``eco-3`` and
+       ``release-1``.

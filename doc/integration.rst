@@ -94,8 +94,7 @@ reads the finished files of that folder and the constraints of the checkout.
 It stops with a message if a file is missing, and it does not start a flow
 stage. ``MANIFEST.txt`` in the same folder gives the SHA-256 sum of every view
 with the files and the command that made it. The views below were made from
-run ``eco-2``. The release build will replace them, and the run name with
-them.
+the release layout (run ``release-1``).
 
 .. list-table::
    :header-rows: 1
@@ -107,33 +106,33 @@ them.
    * - layout
      - ``bpm_chip.gds``
      - tape-out and package design, with seal ring and fill
-     - the finish stage of ``eco-2``, copied
+     - the finish stage of ``release-1``, copied
    * - abstract
      - ``bpm_chip.lef``
      - placement of the die in a package or multi-chip design, with every
        layer that the chip uses blocked over the whole die
-     - the finish stage of ``eco-2``, copied
+     - the finish stage of ``release-1``, copied
    * - netlist
      - ``bpm_chip.v``
      - simulation and equivalence, without fill, filler, antenna diodes, pad
        fillers, corner cells and bond pads
-     - ``make views`` on the ``eco-2`` database
+     - ``make views`` on the ``release-1`` database
    * - physical netlist
      - ``bpm_chip_physical.v``
      - LVS and power views, with every instance and its supply pins
-     - ``make views`` on the ``eco-2`` database
+     - ``make views`` on the ``release-1`` database
    * - timing models
      - ``bpm_chip_slow.lib``, ``bpm_chip_typ.lib``, ``bpm_chip_fast.lib``
      - board-level timing of the chip as one cell
-     - ``make views`` on the ``eco-2`` database, one corner a session
+     - ``make views`` on the ``release-1`` database, one corner a session
    * - parasitics
      - ``bpm_chip_slow.spef``, ``bpm_chip_typ.spef``, ``bpm_chip_fast.spef``
      - chip-level timing with your own timer
-     - ``make views`` from the ``eco-2`` extraction
+     - ``make views`` from the ``release-1`` extraction
    * - constraints
      - ``bpm_chip_func.sdc``, ``bpm_chip_mbist.sdc``, ``bpm_chip_shift.sdc``
      - timing of each mode with the parasitics
-     - ``make views`` on the ``eco-2`` database, one mode a session
+     - ``make views`` on the ``release-1`` database, one mode a session
 
 The parasitics of each corner are the flow's extraction with the capacitance
 scale that sign-off applies. The SPEF carries ``*C_UNIT 1.12 PF`` at the slow
@@ -149,13 +148,10 @@ a rising ``clk_adc`` edge gives a falling ``clk_out`` and a falling edge a
 rising one.
 
 The constraint files hold the board figures above, the board's driving cell
-included, and the MISO load of 9.5 pF. The ``eco-2`` layout was timed by
-sign-off with 10 pF on ``spi_miso``, before the MISO budget was set.
-
-Note that the ``eco-2`` layout was judged by sign-off's timing checks alone.
-Its DRC, LVS, power and IR have not been run, and slew and capacitance are
-open on long nets (run record *Second full pass*). Figures that rest on the
-SRAM macros' views are estimates where the kit's datasheets say so.
+included, and the MISO load of 9.5 pF. The release layout passed the complete
+sign-off in every mode and corner with these constraints (run record
+*Release 1.0*). Figures that rest on the SRAM macros' views are estimates
+where the kit's datasheets say so.
 
 Wafer sort and test
 -------------------
@@ -171,7 +167,7 @@ chain enters on bit 0 of an ADC input and leaves on an ``out_data`` pin through
 the test multiplexer, with no flop between the last chain flop and the pad.
 A lockup latch is placed wherever a chain passes from one clock branch to
 another, and the latches add no shift cycle. The lengths below are those of
-the ``eco-2`` layout.
+the release layout (run ``release-1``).
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +181,7 @@ the ``eco-2`` layout.
      - ``adc_a[0]``
      - ``out_data[0]``
      - 1,405
-     - 9
+     - 1
    * - 1
      - ``adc_b[0]``
      - ``out_data[1]``
@@ -200,7 +196,7 @@ the ``eco-2`` layout.
      - ``adc_d[0]``
      - ``out_data[3]``
      - 1,404
-     - 9
+     - 16
 
 To test:
 

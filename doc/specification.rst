@@ -369,6 +369,88 @@ Four scan chains enter on ``adc_a[0]``, ``adc_b[0]``, ``adc_c[0]`` and
 ``test_mode`` high the test multiplexers in ``bpm_core`` put the chain outputs
 on those pins. The chains are stitched by the flow in placement order.
 
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the ``clk_adc`` pad on the west side and runs through
+five ``sg13g2_buf_16`` trunk buffers to the middle of the core, where the
+register tree starts. The tree builder makes it an H-tree of seven levels,
+with 15 to 16 buffers from its root to a register. Three kinds of branch hang
+on it: the 16 clock gates of the pilot mask (``u_mask``), the SPI clock mux
+(``u_spi_clock_mux``), and one clock buffer for each SRAM. The SRAM clock pins
+lead the register mean by about 0.5 ns, which the macro read path needs
+(section Timing budgets). ``clk_out`` is the inverted core clock behind three
+delay cells.
+
+The table gives the clock latency of each branch on the final layout (run
+``release-1``, ``make check-skew``), as the lowest to the highest over its
+sinks, with sign-off's parasitics and the 5% derates of the constraints. The
+``mbist`` mode clocks every branch as ``func`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - register tree from the ``clk_adc`` pad
+     - 4,970
+     - 3.216 to 3.996
+     - 2.021 to 2.497
+     - 1.365 to 1.679
+   * - through the 16 ``u_mask`` clock gates
+     - 512
+     - 3.376 to 3.492
+     - 2.132 to 2.204
+     - 1.440 to 1.489
+   * - SRAM clock pins
+     - 30
+     - 2.887 to 3.119
+     - 1.808 to 1.957
+     - 1.215 to 1.319
+   * - ``sclk`` through ``u_spi_clock_mux`` (``func``, ``mbist``)
+     - 136
+     - 2.082 to 2.101
+     - 1.311 to 1.326
+     - 0.878 to 0.892
+   * - ``clk_adc`` through ``u_spi_clock_mux`` (``shift``)
+     - 136
+     - 3.373 to 3.392
+     - 2.117 to 2.132
+     - 1.429 to 1.443
+   * - ``clk_out`` pad input
+     - 1
+     - 5.987
+     - 3.748
+     - 2.529
+
+.. list-table::
+   :header-rows: 1
+
+   * - core clock registers
+     - slow
+     - typical
+     - fast
+   * - skew, ``func`` and ``mbist`` (5,482 registers)
+     - 0.780 ns
+     - 0.477 ns
+     - 0.315 ns
+   * - skew, ``shift`` (5,618 registers, with the ``sclk`` flops)
+     - 0.780 ns
+     - 0.477 ns
+     - 0.315 ns
+   * - SRAM pins ahead of the register mean
+     - 0.467 ns
+     - 0.294 ns
+     - 0.197 ns
+
+The skew is the spread of the clock latency over the edge-triggered registers
+of ``clk_adc``, with the SRAM pins and the scan lockup latches left out. The
+``sclk`` registers are timed against ``sclk`` in ``func`` and ``mbist`` and do
+not count there.
+
 Memories
 --------
 
@@ -642,15 +724,14 @@ density of the estimate is on Metal1 next to the ring feeds, at 62% of the
 allowance of 70% of the technology LEF's limit. These figures rest on an
 estimate of the load, not on gate-level power.
 
-On the finished layout the workload draws 93.2 mW at the typical corner
-(sign-off's power check on run ``eco-2``), of which the pads take 17.4 mW,
-mostly from IOVDD, and the core grid 75.8 mW. MBIST on all eight macros puts
-73.4 mW on the core grid, so the workload is the peak. At 1.25 times its
-core-grid load the static drop is 0.600% on VDD and 0.574% on VSS, and the
-worst current density is 88.1% of the allowance, on the Metal1 rails that
-enter the ring beside the west and east VSS pads (the project's IR check on
-``eco-2``, run record *Power integrity at 1.25 times peak*). Both rest on the
-kit's typical SRAM views and are estimates.
+On the final layout (run ``release-1``) the workload draws 92.06 mW at the
+typical corner in the project's IR check, against 92.35 mW in sign-off's power
+check. The pads take 17.44 mW, mostly from IOVDD, and the core grid 74.62 mW.
+MBIST on all eight macros puts 72.90 mW on the core grid, so the workload is
+the peak. At 1.25 times its core-grid load the static drop is 0.568% on VDD
+and 0.554% on VSS, and the worst current density is 76.9% of the allowance, on
+a Metal1 rail of VSS where it enters the east ring (run record *Release 1.0*).
+Both rest on the kit's typical SRAM views and are estimates.
 
 RTL freeze
 ----------

@@ -116,6 +116,26 @@ table.
      - not run
      - 1 driver sized up, 9 instances changed
 
+   * - ``eco-6``
+     - 6c8ecf6 (sign-off ECO that checks its result in its own session) on ``full-3``, seven threads
+     - sign-off ECO and finishing; sign-off without DRC (stopped)
+     - +0.652 (func, slow)
+     - 0
+     - +0.053 (fast)
+     - 0
+     - routing failed: 8,670 Metal2, 738 Metal3 and 228 Metal4 minimum-area errors, 9 Metal2 spacing errors (patches dropped by extraction)
+     - 10 drivers sized up, 3 hold buffers, 80 instances changed
+
+   * - ``release-1``
+     - ``make signoff`` from a clean checkout of d523f26 to the finished flow layout, then of c37b42a from the sign-off ECO; release run at c37b42a
+     - complete sign-off, release run, views and the project's checks
+     - +0.652 (func, slow)
+     - 0
+     - +0.053 (fast), +0.182 (slow)
+     - 0
+     - 0 counted (946 Pad.fR inside pad cells); LVS clean
+     - 896,471 um2 in 64,777 cells, 38.96% of the free area; 10 drivers sized up, 3 hold buffers in the sign-off ECO
+
 Records
 -------
 
@@ -128,6 +148,7 @@ Records
 * *Register clock skew* (``clock_skew.rst``)
 * *Simulations on the final netlist* (``final_netlist_sims.rst``)
 * *Complete sign-off of eco-2* (``eco2_complete_signoff.rst``)
+* *Release 1.0* (``release_1_0.rst``)
 * *Power reconciliation* (``power_reconciliation.rst``)
 * *Power integrity at 1.25 times peak* (``power_integrity.rst``)
 * *Third full pass* (``third_full_pass.rst``)

@@ -7,63 +7,80 @@ applies a per-bucket gain that a pilot tone keeps calibrated, computes X, Y and
 the sum for every bucket, accumulates them over 16 to 65,536 turns, streams
 the tables on an 8-bit port and keeps a 2,048-turn post-mortem history. You
 control it over SPI. The die is 2.735 x 2.900 mm with 86 pads, eight SRAM
-macros and about 52,000 standard cells.
+macros and about 52,000 standard cells (64,777 on the final layout, with the
+clock tree, repair buffers and antenna diodes).
 
 ![routed chip](runs/final_layout.png)
 
 ## Status
 
-The design is **not signed off**. The third full pass (run `full-3`: RTL of
-commit e1b7232, stage scripts of commits db28b01 to 4bb9e22) rebuilt the
-layout from placement with the flow's parasitics brought to sign-off's
-corners, soft blockages over the gaps that face no macro pins, buffers at the
-SRAM pin edges and a two-session ECO. The sign-off ECO on its finished layout
-(run `eco-3`) gave the layout that went through the complete `signoff` run at
-commit 0f25a35. Every check passed there except `electrical`: 1 slew pin
-(`u_gain_d` `B_MEN`, 0.665 ns against 0.595 ns at slow) and 9 capacitance
-pins at slow (buf_1 repair buffers driving long MBIST collar nets, worst
-363 fF against 300 fF). A second sign-off ECO that sizes up the drivers of
-such pins (run `eco-4`, script commit a85313a) cleared capacitance and left one
-slew pin 13 ps over, and a third round (run `eco-5`) cleared that: on `eco-5`'s
-routed database sign-off's slack and electrical checks pass in every mode and
-corner (setup +0.369 ns, hold +0.053 ns), so `signoff/pending` is empty. The
-`eco-5` layout has not been finished or through DRC, LVS, power, IR or the own
-checks; see `runs/third_full_pass.rst`. The design has one level, so no
-flat-timing script is needed. The RTL is frozen at commit e1b7232.
+Release 1.0 is the layout of run `release-1`, made by `make signoff` in a
+clean checkout and judged by `signoff run signoff/bpm_chip.toml --release`
+at commit 9125932 (RTL frozen at e1b7232). The release run ends with
+**SIGNOFF PASS** (30 checks passed, none open; `signoff/pending` is
+empty), and the sign-off run of `make signoff` on the same layout, which also
+runs the kit's extra DRC rules, ends with **SIGNOFF PASS** as well.
+
+The stages through the finished flow layout ran from an empty `build/` at
+commit d523f26 and gave the same databases as run `full-3`. The sign-off ECO
+stage was then fixed (commit c37b42a, so that its check no longer drops the
+router's patches), and the recorded slack figures were renewed (9125932).
+`make signoff` was run again in the same checkout at each of these commits,
+and its content stamps started it at the first stage whose inputs had
+changed. An uninterrupted `make signoff` from an empty `build/` at 9125932
+has not been run. See `runs/release_1_0.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow corner with 5% OCV, every mode | 0 ns | +0.381 ns (func and mbist); +0.370 ns on `eco-4` | `eco-3` (complete sign-off) |
-| hold, slow, typical and fast corners, every mode | 0 ns | +0.052 ns at fast, +0.102 ns typical, +0.182 ns slow; +0.053 ns on `eco-4` | `eco-3` (complete sign-off) |
-| setup and hold uncertainty | 0.34 ns, 50 ps | in every mode's constraints; sign-off `sdc` passes | `eco-3` |
-| slew and capacitance | Liberty and SDC limits | none over in `eco-5`; 1 slew pin (`u_gain_a` `B_MEN`, 0.609 ns against 0.595 ns at slow) in `eco-4`; 1 slew and 9 capacitance pins in `eco-3` | `eco-5` (slack and electrical only), `eco-4`, `eco-3` |
-| core utilization of the free area | at most 54% | 36.7% at placement (843,740 um2 of 2,300,838 um2); sign-off's 56.4% counts the macros with the cells | `full-3` |
-| die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | `full-3` |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% VDD, 0.554% VSS at 1.25 x 74.6 mW on the core grid (92.1 mW in all with the pads; MBIST 72.9 mW on the grid); sign-off's ir check 1 x passes | `eco-3`, `make check-ir` |
-| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (VSS Metal1 rail at the east ring) | `eco-3`, `make check-ir` |
-| register clock skew (own check) | not specified | 0.787 ns at slow (3.216 to 4.003 ns), 0.480 ns typical, 0.315 ns fast; SRAM clock pins 0.467 ns ahead at slow | `eco-3`, `make check-skew` |
+| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns | `release-1`, sign-off |
+| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, in every mode | `release-1`, sign-off |
+| setup and hold uncertainty | 0.34 ns, 50 ps | in every mode's constraints; sign-off `sdc` passes | `release-1` |
+| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner; the 11 output pads' board load is judged against their delay tables | `release-1`, sign-off |
+| core utilization of the free area | at most 54% | 38.96% on the final layout (896,471 um2 of standard cells in 2,300,838 um2), 36.7% at placement; sign-off's 56.6% counts the macros with the cells | `release-1`, `full-3` |
+| die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | `release-1` |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS at 1.25 x 74.62 mW on the core grid (92.06 mW in all with the pads; MBIST puts 72.90 mW on the grid); sign-off's ir check passes at 1 x (0.455%) | `release-1`, `make check-ir` |
+| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst, 53.8% of the LEF limit (a VSS Metal1 rail at (2366.2, 2048.8) um by the east ring); worst via 15.7%, worst pad connection 11.1% | `release-1`, `make check-ir` |
+| register clock skew | not specified | 0.780 ns at slow (3.216 to 3.996 ns), 0.477 ns typical, 0.315 ns fast; SRAM clock pins 0.467 ns ahead of the register mean at slow | `release-1`, `make check-skew` |
 | throughput | one bucket a cycle | 100% | bench `+test=workload` |
 | size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | synthesis |
 
-Clock insertion by branch at slow on `eco-3` (own check `make check-skew`):
-register tree from the `clk_adc` pad 3.216 to 4.003 ns, the 512 gated mask
-registers 3.376 to 3.492 ns, SRAM clock pins 2.887 to 3.119 ns, the `sclk`
-registers 2.082 to 2.101 ns.
+Clock insertion by branch at slow on `release-1` (`make check-skew`): register
+tree from the `clk_adc` pad 3.216 to 3.996 ns, the 512 gated mask registers
+3.376 to 3.492 ns, SRAM clock pins 2.887 to 3.119 ns, the 136 `sclk`
+registers 2.082 to 2.101 ns (3.373 to 3.392 ns on `clk_adc` in shift mode).
+Sign-off's own `clock_skew_ns` (1.262 ns) is measured differently and is not
+a target.
 
-Closed on `eco-3`: function (bench, coverage, mutants, gate-level
-simulation), equivalence and RTL match, structure, crossings, placement,
-macros, grid, routing, antennas, parasitics, power and IR, DRC, LVS,
-constraints, clocks and slack in all three modes at every corner, and the own
-checks (scan flush, four-state, IR and current density, TopMetal2 spacing,
-MBIST on gates with an injected fail, register skew, floorplan). Open: the finish stage and the complete sign-off of the `eco-5` layout, with
-the own checks on it (on `eco-3` only `electrical` stayed open; `eco-4` passed
-the own checks and sign-off's slack, electrical but one pin, routing and
-antenna checks), one `make signoff` from a clean checkout, the hand-off views
-of the signed-off layout and the release. The figures in this README come from
-runs `full-3`, `eco-3`, `eco-4` and `eco-5` (stage and ECO scripts of commits
-db28b01 to a85313a), and `eco-3`'s complete sign-off ran at commit 0f25a35. The flow's extraction now equals sign-off's at every corner
-(`runs/parasitics_agreement.rst`), and the own and sign-off power figures
-agree (`runs/power_reconciliation.rst`).
+Closed on `release-1`: every check of the release run (function: bench,
+coverage, mutants and gate-level simulation; equivalence and RTL match;
+structure; crossings; placement and macros; grid; routing and antennas;
+parasitics; slew, capacitance and fanout; slack in all three modes at every
+corner; clocks, constraints and exceptions; power and IR; DRC and LVS; goals
+and the recorded figures), and the project's checks (scan flush and capture,
+four-state, IR and current density at 1.25 times peak, TopMetal2 spacing,
+MBIST on the final netlist with an injected fail, register skew, floorplan),
+and the hand-off views (`make views`).
+
+Open or not run:
+
+- No uninterrupted `make signoff` from an empty `build/` at the
+  release commit has run. The stages up to the finished flow layout ran from
+  an empty `build/` at d523f26, the later runs of `make signoff` in the same
+  checkout resumed by the content stamps, and those commits changed none of
+  the earlier stages' inputs.
+- The release run leaves out the kit's extra DRC rules at this size. The
+  sign-off run of `make signoff` ran them, with no marker.
+- The script style notes from the last reading (history in comments, a few
+  long procedures in the clock tree and grid scripts) are not applied, so
+  that the stage scripts stay as they built the release.
+- The planned size of 31,000 cells was corrected to the synthesized 51,784
+  at the nearest gain width (*Chervil-BPM specification*, section Size).
+
+The figures above come from run `release-1` (stages of commits d523f26 and
+c37b42a, sign-off and the project's checks at 9125932) unless another run is
+named. The flow's extraction equals sign-off's at every corner
+(`runs/parasitics_agreement.rst`), and the project's and sign-off's power
+figures agree (`runs/power_reconciliation.rst`).
 
 ## Tools
 
@@ -80,7 +97,7 @@ agree (`runs/power_reconciliation.rst`).
 | `make synth` | synthesis into `build/bpm_chip/synth` |
 | `make place` | floorplan, scan replacement, power grid and placement |
 | `make route`, `make eco`, `make finish` | clock tree and routing, the timing ECO, and the GDS |
-| `make eco-signoff` | a last timing ECO on sign-off's own parasitics of the finished layout, finished again under `build/bpm_chip_eco` |
+| `make eco-signoff` | a last ECO on the parasitics that sign-off extracts from the finished layout, checked after each routing pass and finished again under `build/bpm_chip_eco` |
 | `make views` | the hand-off views of the signed-off layout into `build/views`, with a manifest |
 | `make checks` | the project's own checks; `make checks-bad` shows each failing on its bad input |
 | `make signoff` | every stage to GDS and the sign-off ECO, then the sign-off command, the hand-off views and the project's own checks on that layout |
