@@ -54,8 +54,8 @@ stages through the finished flow layout gave databases identical to those of
 ``full-3`` (the same MD5 for the placed, routed and ECO databases). The run
 was stopped at 07:47, when the sign-off ECO began, because that commit still
 had the extraction in the ECO session. The checkout was then brought to
-commit c37b42a, which changed only the sign-off ECO script, documents and
-make comments, and ``make signoff NUM_CORES=8`` was run again in it. Its
+commit c37b42a, which changed the sign-off ECO script, documents, comments
+in the make files and check tools, and removed an unused script, and ``make signoff NUM_CORES=8`` was run again in it. Its
 stamps found every stage up to the finished flow layout unchanged, so it
 started at the sign-off ECO. A rebuild of those stages from an empty
 ``build/`` at c37b42a itself was not run.
@@ -108,8 +108,9 @@ The sign-off ECO needed one pass, with the same repairs as ``eco-6``:
     eco: pass 1, instances changed 80, nets routed again 164
     eco: check after pass 1: 0 pins over a slew or capacitance limit, setup 0.591 ns, hold 0.053 ns
 
-The flow constraints that the ECO check uses leave the stream outputs out of
-setup, which is why its setup slack is above sign-off's.
+The ECO check times the flow constraints with the stream outputs left out,
+not the mode constraints that sign-off reads, so its setup figure differs from
+sign-off's (0.591 ns against 0.652 ns). Hold reads 0.053 ns in both.
 
 Sign-off
 --------
@@ -170,7 +171,9 @@ ended with the same verdict:
 
 ``make views`` found the views already built from the same layout and
 checkout (they were made beside the sign-off runs, with the same target) and
-did nothing.
+did nothing. The SHA-256 sums of the 13 views are in
+``runs/release_1_0_views.txt``, taken from the manifest that ``make views``
+wrote.
 
 .. list-table::
    :header-rows: 1
