@@ -93,6 +93,9 @@ started at the sign-off ECO. A rebuild of those stages from an empty
    * - sign-off (``make signoff``'s run, and the release run beside it)
      - 10:35 and 09:52
      - 88 and 45
+   * - views (already built) and the project's checks
+     - 10:54
+     - 19
 
 The sign-off ECO needed one pass, with the same repairs as ``eco-6``:
 
@@ -216,11 +219,13 @@ The project's checks
 --------------------
 
 The project's checks ran on the release layout in two ways. ``make signoff``
-runs them one after another once its sign-off run ends (they were still running when this record was first committed). To
-have the figures earlier, the same targets ran beside the sign-off runs in
-the same checkout, with ``CHECKS_DIR=build/checks_parallel``, and
-``tools/clock_skew.py`` ran from a second checkout on the same database. All
-passed:
+runs them one after another once its sign-off run ends, and ``make signoff``
+ended with all of them passed at 10:54. To have the figures earlier, the same
+targets also ran beside the sign-off runs in the same checkout, with
+``CHECKS_DIR=build/checks_parallel``, and ``tools/clock_skew.py`` ran from a
+second checkout on the same database. Both sets passed with the same figures
+(the skew reports are equal line for line, the IR reports but for their
+folder names):
 
 .. list-table::
    :header-rows: 1
