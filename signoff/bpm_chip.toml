@@ -150,11 +150,9 @@ module = "bpm_stream"
 text = ["default: begin"]
 reason = "the accumulation state is reset to one of its three coded values and every arm assigns a coded value, so the fourth code of the two-bit state is never entered and the default arm is only a guard"
 
-# Grid load from the functional peak workload over its sustained part. On the eco-2 layout it
-# draws 93.2 mW at the typical corner, of which the pads take 17.4 mW, mostly from IOVDD, and
-# the core grid 75.8 mW. MBIST with all eight macros running puts 73.4 mW on the core grid in
-# the own IR check, so the workload is the larger. Sign-off feeds each supply net at its pins on
-# the core supply pads.
+# Load the grid with the sustained part of the functional workload, which puts more on the
+# core grid than MBIST on all eight macros. Each supply net is fed at its pins on the core
+# supply pads.
 [power]
 workload = "test=workload"
 mode = "func"

@@ -375,11 +375,9 @@ if {$phase eq "tree"} {
     set register_clock_pin([iterm_name [sta::sta_to_db_pin $pin]]) 1
   }
 
-  # Split the core clock below its trunk into the register tree and side branches. The
-  # trunk and the wire repair put single buffers between the pad and the point where the
-  # register tree and the clock gates' tree part, so walk down to that point first. Split
-  # at the pad's own net, the gated registers of the mask unit counted as part of the
-  # register tree and were never hung: they came 1.3 ns before the register mean.
+  # Walk down the trunk to where the register tree and the clock gates' tree part, and
+  # split there. At the pad's own net the gated mask registers would join the register tree
+  # and never be balanced against it.
   set split_net $core_clock_net
   while {[llength [load_iterms $split_net]] == 1} {
     set inst [[lindex [load_iterms $split_net] 0] getInst]

@@ -9,10 +9,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin 0.05
 set hold_margin 0.05
 
-# The flow session repairs on the routed database with the flow constraints. The shift
-# session then adds the hold cells that only shift mode needs, since the tester's input
-# budgets lie under an exception in the flow constraints. eco-1 left trigger 0.11 ns short
-# of hold in shift mode.
+# Repair the routed database in two sessions. The shift session adds the hold cells that
+# only shift mode needs, because the tester's input budgets lie under an exception in the
+# flow constraints.
 set eco_mode flow
 if {[info exists ::env(ECO_MODE)]} {
   set eco_mode $::env(ECO_MODE)
@@ -51,9 +50,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Size the clock wire buffers up to the tree's buffer. The wire repair of the tree stage
-# leaves some as buf_2 or buf_4, and on eco-2 eight buf_2 ahead of 290 um spans over the
-# south SRAMs made their registers up to 0.4 ns late.
+# Size the clock wire buffers up to buf_8. A weak one ahead of a long span over an SRAM
+# makes its registers late.
 if {$eco_mode eq "flow"} {
   set clock_nets [list [[[$block findInst u_pad_clk_adc] findITerm p2c] getNet]]
   set visited {}
@@ -92,9 +90,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The shift session repairs the design too, because nets that the functional case analysis
-# holds constant drive the scan logic there (eco-1 left one driver with a fanout of 16). The
-# margins cover the difference between the global routes and the detailed ones.
+# Repair slew, capacitance and fanout in the shift session too, because nets that the
+# functional case analysis holds constant drive the scan logic. The margins cover the
+# difference between the global routes and the detailed ones.
 repair_design -slew_margin 10 -cap_margin 10
 if {$eco_mode eq "flow"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -54,9 +54,8 @@ proc violating_drivers {violation_report} {
   return [list $pins [dict keys $drivers]]
 }
 
-# Size up those drivers. On routed nets repair_design neither buffers nor always sizes: on
-# full-3 it left buf_1 repair buffers driving 830 um hops of the MBIST collar nets at up to
-# 363 fF against 300 fF.
+# Size up those drivers, because repair_design neither buffers nor always sizes on routed
+# nets
 proc size_up {drivers} {
   set sized 0
   foreach name $drivers {
@@ -197,10 +196,8 @@ repair_timing -hold -hold_margin $hold_margin
 lassign [route_changes $before] changed_count routed_count
 puts "eco: pass 1, instances changed $changed_count, nets routed again $routed_count"
 
-# Check the routed result on the flow's extraction, which equals sign-off's (the parasitics
-# agreement record in runs/), and repair again where the new wires left a pin over its limit
-# or where the sizing itself loaded a driver too much. On eco-4 one such pin was left
-# (u_gain_a B_MEN, 0.609 ns against 0.595 ns at slow) and took a further ECO run.
+# Check each routed pass on the flow's extraction, which equals sign-off's, and repair
+# again where the new wires or the sizing left a pin over its limit, up to four passes
 set max_passes 4
 set check_threads [expr {min($::env(NUM_CORES), 8)}]
 for {set pass 1} {1} {incr pass} {

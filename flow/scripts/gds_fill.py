@@ -202,11 +202,10 @@ def add_slits(number, name, metal, vias, via_space):
         f"than 30 um, {len(sparse)} under 6 % slit")
 
 
-# Grow the via landings that lie under the minimum metal area, where the spacing allows. The
-# router's own patches cover them, but extraction drops those patches from a database, and
-# eco-1, saved after its extraction, had 57,000 bare landings on Metal2 to Metal4 under the
-# kit's 0.144 um2 (M2.d to M4.d). Each landing is stretched along the layer's direction first,
-# to both sides or to one, then across it, then to a square, on the 5 nm grid.
+# Grow via landings under the minimum metal area (0.144 um2, M2.d to M4.d) where the spacing
+# allows, because extraction drops the router's patches from a database that is saved after
+# it. Each landing is stretched along the layer's direction first, to both sides or to one,
+# then across it, then to a square, on the 5 nm grid.
 def grow_small_landings(number, name, direction, minimum_area, space):
     skipped = ["RM_IHPSG13*", "bondpad*"] + [f"{prefix}*" for prefix in ring_prefixes]
     metal = (drawn(number, 0, skipped) + drawn(number, 2, skipped)).merged()

@@ -430,10 +430,10 @@ if {$close_pairs > 0} {
 
 save_stage pdn
 
-# Static drop and current density at 1.25 times the MBIST peak of 95 mW, which is above the
-# functional 65 mW. Each two-port macro reads and writes every cycle (36 + 42 pJ), the single-port
-# macro reads or writes (122 or 155 pJ), and the logic and clock draw the rest, spread evenly
-# over the rows. The drop limit is 2% of 1.2 V a rail, the current limit 70% of the LEF's.
+# Estimate static drop and current density at 1.25 times a sizing load of 95 mW, spread
+# evenly over the rows. Each two-port macro reads and writes every cycle (36 + 42 pJ), the
+# single-port macro reads or writes (122 or 155 pJ), and the logic and clock draw the rest.
+# The drop limit is 2% of 1.2 V a rail, the current limit 70% of the LEF's.
 set clock_rate 88.05e6
 set load_scale 1.25
 set two_port_power [expr {$load_scale * (36e-12 + 42e-12) * $clock_rate}]

@@ -26,21 +26,16 @@ if {[llength $synthesis_buffers] > 0} {
   remove_buffers {*}$synthesis_buffers
 }
 
-# Place timing-driven at a density of 0.55. The die is pad-limited, so the cells take under
-# 40% of the free area and a spread at that figure would stretch every net. At 0.55 the logic
-# packs beside its macros and pads with room in each bin for the scan links, the repair and
-# hold buffers and the clock tree. At 0.45 the register fan-outs into the position unit missed
-# by 2.2 ns, and 0.65 shortened the wires by 7% for no slack.
+# Place timing-driven at a density of 0.55. The die is pad-limited, so a spread over all
+# the free area would stretch every net, while 0.55 keeps the logic beside its macros with
+# room for the scan links, the repair and hold buffers and the clock tree.
 set place_density 0.55
 if {[info exists ::env(PLACE_DENSITY)]} {
   set place_density $::env(PLACE_DENSITY)
 }
-# Keep the global placer out of the pockets that face no macro pins. An R0 macro has its pins
-# on the south edge and an MX one on the north edge, so the gap beside a pinless edge that
-# meets another pinless edge or the core's edge serves no macro. In full-2 the placer filled
-# such gaps with the far side of the pilot and position cones, whose nets then crossed the
-# macros at up to 3.4 ns of slew. The blockages are soft and removed after global placement,
-# so that legalization and repair may still use the space.
+# Block the pockets that face no macro pins during global placement only. Logic placed
+# there reaches its macro across another one. The blockages are soft and removed before
+# legalization, which may still use the space.
 set core [$block getCoreArea]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -104,10 +99,9 @@ source [file dirname [info script]]/scan_stitch.tcl
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 
-# Drive each SRAM input from a buffer at its pin edge where the driver stands far off. Flat
-# synthesis merges the equal port registers of the four gain lanes and of the MBIST collars,
-# so one register drives pins on several macros, and in full-2 the address and data pins
-# missed their slew limits at every corner (0.75 ns against 0.476 ns at typical).
+# Buffer each SRAM input at its pin edge where the driver stands far off. Flat synthesis
+# merges the equal port registers of the gain lanes and MBIST collars, so one register
+# drives pins on several macros.
 set pin_buffer_distance 100
 set pin_buffer_count 0
 set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]

@@ -53,10 +53,8 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
 note "global route (min:s)" [elapsed $start]
 note "global route overflow" 0
 
-# Repair on the global-route parasitics. In the first full pass the placement estimates read
-# the pilot unit's cones 2 ns better than the global routes did, and the ECO on the routed
-# database could not buffer the long nets that the router had already laid. The resizer now
-# works on the global routes, and only the nets it changes are routed globally again.
+# Repair on the global-route parasitics, because a net that the detailed router has laid
+# can no longer be buffered. Only the nets that the resizer changes are routed again.
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_dont_use $dont_use_cells
 

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Scan ports of the specification
+# Scan ports
 set scan_inputs {adc_a[0] adc_b[0] adc_c[0] adc_d[0]}
 set scan_outputs {out_data[0] out_data[1] out_data[2] out_data[3]}
 

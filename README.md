@@ -70,9 +70,12 @@ Open or not run:
   the earlier stages' inputs.
 - The release run leaves out the kit's extra DRC rules at this size. The
   sign-off run of `make signoff` ran them, with no marker.
-- The script style notes from the last reading (history in comments, a few
-  long procedures in the clock tree and grid scripts) are not applied, so
-  that the stage scripts stay as they built the release.
+- The comments of the stage scripts and the sign-off configuration were
+  reworded after the release (run history taken out), with no other change.
+  Because a stage's stamp hashes its whole script, `make` at the current
+  commit over the release build reruns the stages from placement; the release
+  layout is that of v1.0 (commit 9125932). The longer procedures of the clock
+  tree and grid scripts were left as they are.
 - The planned size of 31,000 cells was corrected to the synthesized 51,784
   at the nearest gain width (*Chervil-BPM specification*, section Size).
 
