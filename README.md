@@ -73,7 +73,7 @@ Open or not run:
 - The comments of the stage scripts and the sign-off configuration were
   reworded after the release (run history taken out), with no other change.
   Because a stage's stamp hashes its whole script, `make` at the current
-  commit over the release build reruns the stages from placement; the release
+  commit over the release build reruns the stages from the power grid; the release
   layout is that of v1.0 (commit 9125932). The longer procedures of the clock
   tree and grid scripts were left as they are.
 - The planned size of 31,000 cells was corrected to the synthesized 51,784
