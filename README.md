@@ -70,6 +70,10 @@ Open or not run:
   the earlier stages' inputs.
 - The release run leaves out the kit's extra DRC rules at this size. The
   sign-off run of `make signoff` ran them, with no marker.
+- Sign-off's antenna check does not see nets at the SRAM edges, whose
+  abstracts carry no antenna values. The kit's antenna deck, run on the
+  release GDS with no credit for small diodes, found no marker, but that probe
+  was not run on a bad input (run record *Release 1.0*).
 - The comments of the stage scripts and the sign-off configuration were
   reworded after the release (run history taken out), with no other change.
   Because a stage's stamp hashes its whole script, `make` at the current
