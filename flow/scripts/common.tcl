@@ -187,3 +187,30 @@ proc extract_corner_parasitics {spef_prefix corners {loaded_corners ""}} {
     }
   }
 }
+
+# Count the decoupling cells in the block
+proc decap_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Stop when a stage has lost or added decaps since the route stage placed them. They stand
+# locked in the rows, and any placed after detailed routing could break Metal1 spacing.
+proc check_decaps {stage} {
+  set property [odb::dbIntProperty_find [ord::get_db_block] decap_count]
+  if {$property eq "NULL"} {
+    error "$stage: the database carries no decap count from the route stage"
+  }
+  set placed [$property getValue]
+  set count [decap_count]
+  puts "$stage: $count decap cells, $placed placed at the route stage"
+  if {$count != $placed} {
+    error "$stage: the database holds $count decap cells where the route stage placed $placed"
+  }
+}
+

@@ -150,6 +150,8 @@ if {$antenna_count > 0} {
   error "the ECO left $antenna_count antenna nets"
 }
 
+check_decaps eco
+
 # Save the routed result ahead of extraction. The extractor reorders the wires, which the
 # detailed router then reads as non-orthogonal segments (DRT-1010) in a later session.
 if {$eco_mode eq "flow"} {

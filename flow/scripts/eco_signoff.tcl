@@ -249,4 +249,5 @@ for {set pass 1} {1} {incr pass} {
   }
 }
 
+check_decaps eco-signoff
 save_stage eco

@@ -4,6 +4,7 @@ source [file dirname [info script]]/common.tcl
 
 load_stage eco slow
 set block [ord::get_db_block]
+check_decaps finish
 set final_dir $build_dir/final
 file mkdir $final_dir
 set stage_start [clock seconds]

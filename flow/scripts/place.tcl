@@ -147,6 +147,133 @@ foreach macro_inst [$block getInsts] {
 }
 puts "Inserted $pin_buffer_count buffers at SRAM pin edges"
 
+# Add spare cells for metal-only changes, one cluster per tile of the free core. They come
+# after the chains are stitched, so that no chain takes a spare flop, and their flops join the
+# core clock here, so that the tree builder balances them with the other registers.
+set spare_pitch 250.0
+set spare_kinds {
+  nand2 sg13g2_nand2_1 4
+  nor2 sg13g2_nor2_1 2
+  inv sg13g2_inv_1 2
+  aoi sg13g2_a21oi_1 1
+  mux sg13g2_mux2_1 1
+  xor sg13g2_xor2_1 1
+  buf sg13g2_buf_4 1
+  flop sg13g2_dfrbp_1 2
+}
+set spare_clock_net [$block findNet clk_adc_core]
+if {$spare_clock_net eq "NULL"} {
+  error "the core clock net clk_adc_core is missing"
+}
+set spare_low_master [[ord::get_db] findMaster sg13g2_tielo]
+set spare_high_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_fanout 8
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+proc spare_box_free {block macro_boxes x_min y_min x_max y_max} {
+  set boxes $macro_boxes
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list blockage R0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach box $boxes {
+    lassign $box name orient box_x_min box_y_min box_x_max box_y_max
+    if {$box_x_min < $x_max && $box_x_max > $x_min && $box_y_min < $y_max && $box_y_max > $y_min} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set core_x_min [ord::dbu_to_microns [$core xMin]]
+set core_y_min [ord::dbu_to_microns [$core yMin]]
+set column_count [expr {int([ord::dbu_to_microns [$core dx]] / $spare_pitch)}]
+set row_count [expr {int([ord::dbu_to_microns [$core dy]] / $spare_pitch)}]
+set cluster_count 0
+set spare_count 0
+for {set row 0} {$row < $row_count} {incr row} {
+  for {set column 0} {$column < $column_count} {incr column} {
+    set x [expr {$core_x_min + ($column + 0.5) * $spare_pitch}]
+    set y [expr {$core_y_min + ($row + 0.5) * $spare_pitch}]
+
+    # Skip tiles whose middle lies on a macro, halo or keep-out
+    if {![spare_box_free $block $macro_boxes [ord::microns_to_dbu [expr {$x - 40}]] [ord::microns_to_dbu [expr {$y - 20}]] \
+        [ord::microns_to_dbu [expr {$x + 40}]] [ord::microns_to_dbu [expr {$y + 20}]]]} {
+      continue
+    }
+    set prefix [format "spare_%02d_%02d" $column $row]
+
+    # Create the cluster's cells in three short rows around the tile's middle
+    set inputs {}
+    set resets {}
+    set spare_gates {}
+    set cursor_x [expr {$x - 15}]
+    set cursor_y [expr {$y - $row_height}]
+    foreach {kind master_name count} $spare_kinds {
+      if {$kind eq "aoi" && ($row + $column) % 2 == 1} {
+        set kind oai
+        set master_name sg13g2_o21ai_1
+      }
+      set master [[ord::get_db] findMaster $master_name]
+      for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
+        $inst setLocation [ord::microns_to_dbu $cursor_x] [ord::microns_to_dbu $cursor_y]
+        $inst setPlacementStatus PLACED
+        set cursor_x [expr {$cursor_x + [ord::dbu_to_microns [$master getWidth]]}]
+        if {$cursor_x > $x + 15} {
+          set cursor_x [expr {$x - 15}]
+          set cursor_y [expr {$cursor_y + $row_height}]
+        }
+        foreach term [$inst getITerms] {
+          set name [[$term getMTerm] getName]
+          if {![$term isInputSignal]} {
+            continue
+          }
+          if {$name eq "CLK"} {
+            $term connect $spare_clock_net
+          } elseif {$name eq "RESET_B"} {
+            lappend resets $term
+          } else {
+            lappend inputs $term
+          }
+        }
+        if {$kind ne "flop"} {
+          lappend spare_gates $inst
+        }
+        incr spare_count
+      }
+    }
+
+    # Tie the data inputs low and the resets high, at most eight pins a tie cell
+    foreach {kind master pins} [list tielo $spare_low_master $inputs tiehi $spare_high_master $resets] {
+      set pin [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}]
+      for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
+        set index [expr {$first / $tie_fanout}]
+        set tie [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
+        set net [odb::dbNet_create $block ${prefix}_${kind}_${index}_net]
+        [$tie findITerm $pin] connect $net
+        foreach term [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {
+          $term connect $net
+        }
+        $tie setLocation [ord::microns_to_dbu $cursor_x] [ord::microns_to_dbu $cursor_y]
+        $tie setPlacementStatus PLACED
+        lappend spare_gates $tie
+        $net setDoNotTouch 1
+        set cursor_x [expr {$cursor_x + [ord::dbu_to_microns [$master getWidth]]}]
+        incr spare_count
+      }
+    }
+
+    # Keep every repair off the spare gates, but not off the flops, which the tree builder
+    # would then leave out
+    foreach inst $spare_gates {
+      $inst setDoNotTouch 1
+    }
+    incr cluster_count
+  }
+}
+puts "Added $spare_count spare cells in $cluster_count clusters"
+
 # Repair slew, capacitance and fanout, with 20% of margin for the routed wires. The resizer
 # leaves a constant net alone, so lift the case analysis on scan_en meanwhile, which lets its
 # net to every scan flop get its buffers.

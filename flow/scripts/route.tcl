@@ -105,9 +105,95 @@ note "fanout violations at global route" [sta::max_fanout_violation_count]
 write_guides $report_dir/route.guide
 write_db $report_dir/global_route.odb
 
-# Fill the rows ahead of detailed routing, widest filler first, because the wide fillers carry
-# the most Activ and GatPoly toward the density rules. Decap cells break M1.b beside some
-# cells, so only the plain fillers go in.
+# Fill the free sites with decoupling cells ahead of detailed routing. The filler placer
+# needs the narrow fillers to close each gap, so they go in with the decaps and come out again.
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+foreach inst [$block getInsts] {
+  if {[string match DECAP_* [$inst getName]] && ![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Keep plain filler where later repairs need sites. The ECOs widen the smaller clock
+# buffers to sg13g2_buf_8, the SRAM pin edges take hold cells and diodes, and every gap keeps
+# its right-hand end free for the cell that a resize or a diode pushes along the row.
+set keep_clear {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] && [regexp {^sg13g2_(buf_[124]|inv_|dlygate)} [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend keep_clear [list [expr {[$box xMin] - [ord::microns_to_dbu 15]}] \
+        [expr {[$box yMin] - [ord::microns_to_dbu 4]}] [expr {[$box xMax] + [ord::microns_to_dbu 15]}] \
+        [expr {[$box yMax] + [ord::microns_to_dbu 4]}]]
+    }
+  }
+}
+set clock_band_count [llength $keep_clear]
+set sram_band [ord::microns_to_dbu 80]
+set sram_side [ord::microns_to_dbu 20]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set y_low [expr {[$box yMin] - $sram_band}]
+    set y_high [$box yMin]
+  } else {
+    set y_low [$box yMax]
+    set y_high [expr {[$box yMax] + $sram_band}]
+  }
+  lappend keep_clear [list [expr {[$box xMin] - $sram_side}] $y_low [expr {[$box xMax] + $sram_side}] $y_high]
+}
+
+set decaps {}
+foreach inst [$block getInsts] {
+  if {[string match DECAP_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend decaps [list [$box yMin] [$box xMin] [$box xMax] $inst]
+  }
+}
+set decaps [lsort -integer -index 1 $decaps]
+set decaps [lsort -integer -index 0 $decaps]
+set removed 0
+foreach decap $decaps next [lrange $decaps 1 end] {
+  lassign $decap y x_min x_max inst
+  set remove [expr {$next eq "" || [lindex $next 0] != $y || [lindex $next 1] != $x_max}]
+  if {!$remove} {
+    foreach box $keep_clear {
+      lassign $box clear_x_min clear_y_min clear_x_max clear_y_max
+      if {$x_min < $clear_x_max && $x_max > $clear_x_min && $y < $clear_y_max && $y > $clear_y_min - [ord::microns_to_dbu 3.78]} {
+        set remove 1
+        break
+      }
+    }
+  }
+  if {$remove} {
+    odb::dbInst_destroy $inst
+    incr removed
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Lock the decaps, since remove_fillers takes every unlocked spacer cell, and record their
+# count for the later stages to check
+set decap_count [decap_count]
+odb::dbIntProperty_create $block decap_count $decap_count
+note "decap cells placed and locked" $decap_count
+note "decap cells left out for repairs" $removed
+note "clock buffers kept clear of decaps" $clock_band_count
+
+# Legalize once more, only so that the placer reads the new decaps. It keeps the rows of the
+# session's first read, and would put fillers on top of them.
+detailed_placement
+
+# Fill the rest with plain fillers, widest first, because the wide fillers carry the most
+# Activ and GatPoly toward the density rules
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $filler_cells
 check_placement
