@@ -171,6 +171,7 @@ proc location {iterm} {
 # Measure the register clock pins
 set groups [dict create]
 set register_count 0
+set spare_flop_count 0
 set latch_count 0
 array set edge_triggered {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -205,8 +206,15 @@ foreach pin [all_registers -clock_pins] {
   add_sink branch $branch $clock $value $cells $x $y
   add_sink overall "registers of $clock" $clock $value $cells $x $y
   incr register_count
+
+  # Show the spare flops apart as well, since a metal-only change may clock logic from them
+  if {[string match spare_* $name]} {
+    add_sink branch "spare flops on $clock" $clock $value $cells $x $y
+    incr spare_flop_count
+  }
 }
-puts "clock_skew: $register_count edge-triggered registers, $latch_count latches left out"
+puts "clock_skew: $register_count edge-triggered registers, $spare_flop_count of them spare flops,\
+  $latch_count latches left out"
 if {$register_count == 0} {
   fail "no register clock pin is clocked"
 }

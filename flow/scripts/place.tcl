@@ -185,6 +185,14 @@ proc spare_box_free {block macro_boxes x_min y_min x_max y_max} {
   return 1
 }
 
+set register_places {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] register_x register_y
+    lappend register_places [list [ord::dbu_to_microns $register_x] [ord::dbu_to_microns $register_y]]
+  }
+}
+
 set core_x_min [ord::dbu_to_microns [$core xMin]]
 set core_y_min [ord::dbu_to_microns [$core yMin]]
 set column_count [expr {int([ord::dbu_to_microns [$core dx]] / $spare_pitch)}]
@@ -201,9 +209,32 @@ for {set row 0} {$row < $row_count} {incr row} {
         [ord::microns_to_dbu [expr {$x + 40}]] [ord::microns_to_dbu [expr {$y + 20}]]]} {
       continue
     }
+
+    # Move the cluster to the register nearest the tile's middle, so that its flops share
+    # that register's leaf of the clock tree. A spare flop alone in an empty corner got a
+    # branch of its own, up to 1.2 ns later than the other registers. Tiles with fewer than
+    # eight registers get no cluster.
+    set tile_registers {}
+    set nearest ""
+    foreach register $register_places {
+      lassign $register register_x register_y
+      if {abs($register_x - $x) <= $spare_pitch / 2 && abs($register_y - $y) <= $spare_pitch / 2} {
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $register_x $register_y]
+        }
+        lappend tile_registers $register
+      }
+    }
+    if {[llength $tile_registers] < 8} {
+      puts [format "No spare cluster in the tile at (%.0f, %.0f) um, which holds %d registers" $x $y \
+        [llength $tile_registers]]
+      continue
+    }
+    lassign $nearest distance x y
     set prefix [format "spare_%02d_%02d" $column $row]
 
-    # Create the cluster's cells in three short rows around the tile's middle
+    # Create the cluster's cells in three short rows around the register
     set inputs {}
     set resets {}
     set spare_gates {}
