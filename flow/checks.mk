@@ -2,12 +2,14 @@
 
 # Pair each check with a -bad target that must fail on a broken input
 .PHONY: checks checks-bad check-scan check-scan-bad check-xprop check-xprop-bad check-ir check-ir-bad \
-  check-tm2 check-tm2-bad check-mbist-gates check-mbist-gates-bad check-skew check-skew-bad
+  check-tm2 check-tm2-bad check-mbist-gates check-mbist-gates-bad check-skew check-skew-bad \
+  check-antenna check-antenna-bad
 
-SIGNOFF_CHECKS += check-scan check-xprop check-ir check-tm2 check-mbist-gates check-skew
+SIGNOFF_CHECKS += check-scan check-xprop check-ir check-tm2 check-mbist-gates check-skew check-antenna
 
-checks: check-scan check-xprop check-ir check-tm2 check-mbist-gates check-skew
-checks-bad: check-scan-bad check-xprop-bad check-ir-bad check-tm2-bad check-mbist-gates-bad check-skew-bad
+checks: check-scan check-xprop check-ir check-tm2 check-mbist-gates check-skew check-antenna
+checks-bad: check-scan-bad check-xprop-bad check-ir-bad check-tm2-bad check-mbist-gates-bad check-skew-bad \
+  check-antenna-bad
 
 CHECKS_DIR = build/checks
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
@@ -125,6 +127,25 @@ check-tm2-bad:
 	then echo "check-tm2-bad: the check passed lines 4 um apart"; exit 1; fi
 	diff tests/cases/tm2_bad.expected $(CHECKS_DIR)/tm2_bad/report.txt
 	@echo "check-tm2-bad: the check found exactly the two close pairs"
+
+# The kit's antenna deck on the finished GDS, with no credit for diodes of 0.16 um2 or less
+ANTENNA_THREADS = 3
+
+check-antenna: $(FINAL_GDS)
+	python3 tools/check_antenna.py --gds $(FINAL_GDS) --top $(DESIGN) --threads $(ANTENNA_THREADS) \
+	  --work $(CHECKS_DIR)/antenna --report $(CHECKS_DIR)/antenna/report.txt
+
+check-antenna-bad:
+	mkdir -p $(CHECKS_DIR)/antenna_bad
+	python3 tests/cases/antenna_bad.py $(CHECKS_DIR)/antenna_bad/bad.gds
+	if python3 tools/check_antenna.py --gds $(CHECKS_DIR)/antenna_bad/bad.gds --top antenna_bad \
+	  --threads $(ANTENNA_THREADS) --work $(CHECKS_DIR)/antenna_bad > $(CHECKS_DIR)/antenna_bad/check.log 2>&1; \
+	then echo "check-antenna-bad: the check passed Metal2 wires of ratio over 800 on inverter inputs"; exit 1; fi
+	while read -r pattern; do \
+	  grep -Eq -- "$$pattern" $(CHECKS_DIR)/antenna_bad/check.log \
+	    || { echo "check-antenna-bad: no line matches '$$pattern'"; exit 1; }; \
+	done < tests/cases/antenna_bad.expected
+	@echo "check-antenna-bad: the check failed on the undriven wire and on the wire driven through Metal3"
 
 # Draw the layout picture
 layout-picture: $(FINAL_ODB)
