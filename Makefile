@@ -30,6 +30,9 @@ SIGNOFF_CHECKS += check-floorplan
 # Hand-off views of the signed-off layout
 -include flow/views.mk
 
+# Decoupling report and spare-cell table of the finished layout
+-include flow/reports.mk
+
 PLACED_ODB ?= $(BUILD)/place/place.odb
 
 # Synthesis in OpenROAD-flow-scripts, with every output under build/bpm_chip
