@@ -318,7 +318,9 @@ close_runs = top_metal.separation_check(wide, um(5.0), False, pya.Region.Project
                                         um(50.001), None)
 log(f"TM2.bR: {close_runs.count()} runs over 50 um closer than 5 um to a line wider than 5 um")
 
+# Write no dates, so that a rebuild gives the same bytes
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output_file, options)
 log(f"wrote {output_file}")

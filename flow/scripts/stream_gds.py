@@ -46,7 +46,9 @@ if not via_cells:
     print("stream: the layout has no vias")
     sys.exit(1)
 
+# Write no dates, so that a rebuild gives the same bytes
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 streamed.write(out_file, options)
 print(f"stream: wrote {out_file}")

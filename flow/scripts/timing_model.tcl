@@ -79,7 +79,35 @@ foreach line $lines {
 if {$dropped != 4} {
   error "timing model: expected 4 tables of the wrong sense on clk_out, found $dropped"
 }
+
+# Sort the timing groups of each pin by their text. write_timing_model orders the groups of a
+# pin by the memory addresses of their clock edges, so the rising and falling clk_adc groups on
+# clk_out, and the clk_adc and sclk groups on rst_n, swap places from one session to the next.
+set sorted {}
+set groups {}
+set depth 0
+foreach line $kept {
+  if {$depth == 0 && [regexp {^\s*timing\(\) \{$} $line]} {
+    set group [list $line]
+    set depth 1
+    continue
+  }
+  if {$depth > 0} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      lappend groups [join $group "\n"]
+    }
+    continue
+  }
+  lappend sorted {*}[lsort $groups] $line
+  set groups {}
+}
+if {$depth != 0 || [llength $groups] > 0} {
+  error "timing model: $liberty_file ends inside a timing group"
+}
+
 set handle [open $liberty_file w]
-puts -nonewline $handle [join $kept "\n"]
+puts -nonewline $handle [join $sorted "\n"]
 close $handle
 puts "timing model: wrote $liberty_file"
