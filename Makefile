@@ -74,13 +74,30 @@ $(SYNTH_DIR)/units.txt: $(RTL) design.json flow/synth_units.tcl
 early: $(SYNTH_DIR)/$(DESIGN).v
 	$(SIGNOFF) --early $< --out build/constraints/early
 
-# Full sign-off from a clean build, after the ECO on sign-off's parasitics, then the
-# hand-off views and the project's own checks on the same layout
+# Full sign-off from a clean build, after the ECO on sign-off's parasitics. The sign-off
+# command, the hand-off views and the project's own checks then run side by side on the same
+# layout, each with its own log under build/, and make fails if any of them fails.
+.PHONY: signoff-command signoff-views signoff-checks
+SIGNOFF_LOGS = build/signoff_logs
+
 signoff: eco-signoff
-	$(SIGNOFF) -D layout=$(ECO_BUILD)
-	$(MAKE) views VIEWS_SOURCE=$(ECO_BUILD)/final
+	mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: the sign-off command, the views and the project's checks run side by side, logs in $(SIGNOFF_LOGS)"
+	$(MAKE) -j3 signoff-command signoff-views signoff-checks
+
+signoff-command:
+	$(SIGNOFF) -D layout=$(ECO_BUILD) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/signoff.log; false; }
+	tail -3 $(SIGNOFF_LOGS)/signoff.log
+
+signoff-views:
+	$(MAKE) views VIEWS_SOURCE=$(ECO_BUILD)/final > $(SIGNOFF_LOGS)/views.log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/views.log; false; }
+	@echo "signoff: views written, see $(SIGNOFF_LOGS)/views.log"
+
+signoff-checks:
 	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) FINAL_ODB=$(ECO_FINAL_DB) \
-	  FINAL_GDS=$(ECO_BUILD)/final/$(DESIGN).gds FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v &&) true
+	  FINAL_GDS=$(ECO_BUILD)/final/$(DESIGN).gds FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
+	  > $(SIGNOFF_LOGS)/$(check).log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/$(check).log; false; } && \
+	  echo "signoff: $(check) passed" &&) true
 
 # Landing checks
 ci:

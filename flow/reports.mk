@@ -2,6 +2,8 @@
 
 .PHONY: decap-report decap-report-bad spare-table spare-table-bad
 
+SIGNOFF_CHECKS += decap-report
+
 FINAL_ODB ?= $(BUILD)/final/$(DESIGN).odb
 REPORTS_DIR ?= build/reports
 DECAP_REPORT_DIR ?= $(REPORTS_DIR)/decap
