@@ -38,6 +38,16 @@ if {[llength $gates] < 3 || $flop eq ""} {
 }
 lassign $gates cut driver load
 
+# Lift dont_touch, which the flow sets on spare gates and their tie nets
+foreach inst [concat $gates [list $flop]] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # Cut an input from its tie cell
 set iterm [first_input $cut]
 puts "Cutting [$cut getName]/[[$iterm getMTerm] getName]"
@@ -64,6 +74,7 @@ puts "Wrote $::env(BAD_DB)"
 # Remove every spare for the empty case
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
