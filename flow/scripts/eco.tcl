@@ -85,8 +85,14 @@ if {$eco_mode eq "flow"} {
 }
 
 # Give the resizer wire estimates on the global routes, since a routed net carries no
-# estimate and new buffers cannot be judged without one
-estimate_parasitics -global_routing
+# estimate and new buffers cannot be judged without one. The shift session estimates from
+# placement instead. It reads the flow session's database, whose guides can miss a pin that
+# an antenna round moved, and the resizer then stops on that net (RSZ-0074).
+if {$eco_mode eq "shift"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max
 report_worst_slack -min
 
