@@ -733,6 +733,91 @@ and 0.554% on VSS, and the worst current density is 76.9% of the allowance, on
 a Metal1 rail of VSS where it enters the east ring (run record *Release 1.0*).
 Both rest on the kit's typical SRAM views and are estimates.
 
+Decoupling
+----------
+
+The peak workload takes about 0.71 nC from the core grid in each cycle (74.62 mW
+at 1.2 V and 88.05 MHz), most of it within the first nanoseconds after the
+clock edge, and the package and bond wires supply little of that charge within
+one cycle. The free sites of the rows therefore hold decoupling cells.
+
+The route stage fills the free sites with ``sg13g2_decap_8`` after the repair on
+the global routes and before detailed routing. Plain fillers take the sites
+where an ECO or an antenna repair must be able to place or widen a cell:
+
+* 15 um to either side of the smaller clock buffers (``sg13g2_buf_1`` to
+  ``sg13g2_buf_4``, inverters and delay cells on clock nets), which the ECO
+  widens to ``sg13g2_buf_8``,
+* the SRAM pin-edge bands, 80 um deep and 20 um wider than the macro on each
+  side, where the hold cells and diodes of the macro inputs go,
+* the right-hand end of every gap between two cells, at least one decap wide,
+  for the cell that a resize or a diode pushes along the row,
+* any gap too narrow for a decap.
+
+The decaps are placed with the status LOCKED, because the kit's LEF makes them
+spacer cells and ``remove_fillers`` deletes every unlocked spacer cell in each
+antenna round and ECO pass. No decap is added after detailed routing. The route
+stage records their count in the database, and the ECO, sign-off ECO and finish
+stages stop if the count has changed.
+
+Decaps are physical cells. They count neither in the core utilization nor in
+the cell count, and the netlists leave them out.
+
+The gate capacitance of one ``sg13g2_decap_8`` is 48.0 fF from the gate area of
+its transistors in the kit's cell netlist and the oxide thickness of the
+low-voltage device models, and 35.5 fF from a small-signal simulation of the
+cell at 1.2 V. ``make decap-report`` gives the count, area and capacitance by
+region, the leakage they add, and a first-droop estimate, dV = Q / C for the
+charge of one cycle against the decaps alone. That estimate leaves out the
+package, the bond wires and the grid's resistance and inductance, and no dynamic
+drop analysis is run.
+
+Spare cells
+-----------
+
+Spare cells let a later metal-only change add or fix logic without new base
+layers. The placement stage adds one cluster on each 250 x 250 um tile of the
+core whose middle lies outside the macros, halos and keep-out and which holds
+at least eight registers. The cluster goes beside the register nearest the
+tile's middle, so that its flops share that register's leaf of the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of one cluster
+     - count
+   * - ``sg13g2_nand2_1``
+     - 4
+   * - ``sg13g2_nor2_1``
+     - 2
+   * - ``sg13g2_inv_1``
+     - 2
+   * - ``sg13g2_a21oi_1`` (``sg13g2_o21ai_1`` in alternate tiles)
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+   * - ``sg13g2_buf_4``
+     - 1
+   * - ``sg13g2_dfrbp_1``, non-scan, with reset
+     - 2
+   * - ``sg13g2_tielo``, at most eight inputs each
+     - 4
+   * - ``sg13g2_tiehi``, for the two resets
+     - 1
+
+Every data input is tied low and every reset high, and every output is left
+open. The spares are created after the scan chains are stitched, so no chain
+takes a spare flop. The clock pins of the spare flops join ``clk_adc_core``
+before the tree is built, and the tree builder balances them with the other
+registers. A later connection then needs no new clock branch against the hold
+margin. dont_touch is set on the spare gates and their tie nets, and not on the
+flops, because the tree builder does not take a dont_touch flop. The spare
+cells are named ``spare_COLUMN_ROW_KIND_INDEX``, and ``make views`` writes a
+table of them by cell, name and place (integration notes, section Spare
+cells).
+
 RTL freeze
 ----------
 
