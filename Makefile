@@ -30,6 +30,9 @@ SIGNOFF_CHECKS += check-floorplan
 # Hand-off views of the signed-off layout
 -include flow/views.mk
 
+# Delay-annotated simulation of the final netlist
+-include flow/sdf_sim.mk
+
 # Decoupling report and spare-cell table of the finished layout
 -include flow/reports.mk
 
