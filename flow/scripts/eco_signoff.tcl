@@ -116,6 +116,21 @@ proc route_changes {before} {
   filler_placement $filler_cells
   global_connect
 
+  # Give a diode also to each net within 5% of its antenna limit. The kit's deck, which
+  # credits no diode of 0.16 um2 or less, read a ratio of 200.7 on a net that check_antennas
+  # read at 199.99 against 200.
+  set diode_count [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
+  remove_fillers
+  repair_antennas -ratio_margin 5
+  set added [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]] - $diode_count}]
+  filler_placement $filler_cells
+  check_placement
+  global_connect
+  puts "eco: $added diodes on nets within 5% of their antenna limit"
+  if {$added > 0} {
+    detailed_route -droute_end_iter 20 -verbose 1
+  }
+
   set round 0
   while {[set antenna_count [check_antennas]] > 0 && $round < 3} {
     incr round
