@@ -306,6 +306,90 @@ give the figures before and after.
      - run ``release-1``, sign-off's routing and electrical checks (run
        record *Release 1.0*)
 
+Release 1.1 findings
+--------------------
+
+Release 1.0 was read again as a block that a chip team would take over. These
+findings, and the plan's R13 to R16, shaped release 1.1 on the same frozen RTL.
+The run ``dev-11`` is a development pass of the release 1.1 flow; the release
+run itself is listed in the run table when it has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1, R13
+     - The rows held plain fillers only, on the claim that decaps break M1.b
+       beside some cells, which no run had shown. About 1.4 mm2 of free sites
+       held no decoupling. Decaps placed unlocked would also have been deleted
+       by ``remove_fillers`` in each antenna round and ECO pass, and decaps put
+       back after routing can break Metal1 spacing to the wires.
+     - serious
+     - The route stage fills the free sites with locked ``sg13g2_decap_8``
+       before detailed routing, with plain filler kept beside the smaller clock
+       buffers, in the SRAM pin-edge bands and at one end of every gap, and
+       records the count. The later stages stop when it changes.
+     - decap count of the route stage against the ECO, sign-off ECO and finish
+       stages (``check_decaps``); sign-off DRC of the layout with decaps; ``make
+       decap-report`` (run record *Decaps and spare cells*)
+   * - N2, R14
+     - A metal-only change had no spare cells in the base layers. Spare flops
+       created before stitching would be taken into a chain, a dont_touch flop
+       stops the tree builder, and a spare flop joined to the clock later would
+       arrive unbalanced against the 53 ps hold margin.
+     - serious
+     - Spare clusters are created after stitching, beside the register nearest
+       each tile's middle, with non-scan flops on ``clk_adc_core`` before the
+       tree is built and dont_touch on the spare gates only. Spare flops in
+       empty tiles arrived 1.2 ns late in a first try, so tiles with fewer than
+       eight registers get no cluster.
+     - ``make spare-table`` and the view of spares; ``make check-skew`` (spare
+       flops as their own branch); the scan check, MBIST, LVS and equivalence
+       with the spares in (run record *Decaps and spare cells*)
+   * - N3, R15
+     - The README said that the SRAM abstracts carry no antenna values. Every
+       input pin of both macros carries ``ANTENNAGATEAREA`` (0.20085 um2 on
+       nearly all) and its metal area, so the router's and sign-off's antenna
+       checks see those nets. The stricter run of the kit's deck had never run
+       on a bad input.
+     - minor
+     - The README is corrected. ``make check-antenna`` runs the kit's deck on
+       the finished GDS with no credit for diodes of 0.16 um2 or less.
+     - ``make check-antenna`` and ``make check-antenna-bad`` (run record
+       *Antenna check on the finished GDS*)
+   * - N4, R16
+     - The final netlist had been simulated at zero delay only, so the reset,
+       trigger and SPI crossings, the forwarded clock and the SRAM timing had
+       never run with the layout's delays. A simulation with timing checks in
+       Icarus would pass with a hold miss, since Icarus does not evaluate them.
+     - serious
+     - A delay-annotated functional simulation at slow and fast, which fails on
+       any SDF annotation error and any mismatch. Setup, hold, recovery and
+       removal stay with sign-off's slack check.
+     - ``make check-sdf`` and ``make check-sdf-bad`` (run record
+       *Delay-annotated simulation*)
+   * - N5
+     - Release 1.0 was made by three invocations of ``make signoff`` resumed by
+       content stamps, not by one run from an empty ``build/``.
+     - minor
+     - Release 1.1 is one uninterrupted ``make signoff`` from an empty
+       ``build/`` at the release commit.
+     - the release run of 1.1 (not yet made)
+   * - N6
+     - A clean rebuild gave other sums for the GDS, the three SPEF and the three
+       Liberty views, and the manifest recorded a machine path.
+     - minor
+     - The GDS is written without dates, the SPEF views carry a fixed date, the
+       timing models sort their timing groups, and the manifest records folder
+       names and fails on an absolute path.
+     - ``make views`` twice on one layout, and ``make views-bad`` (run record
+       *Reproducible hand-off views*)
+
 Layout results
 --------------
 

@@ -136,6 +136,16 @@ table.
      - 0 counted (946 Pad.fR inside pad cells); LVS clean
      - 896,471 um2 in 64,777 cells, 38.96% of the free area; 10 drivers sized up, 3 hold buffers in the sign-off ECO
 
+   * - ``dev-11``
+     - f2304bc and 79b3ac9 (spares, decaps), 72e4b75 (ECO shift session); eight threads, from the synthesized netlist of ``release-1``
+     - finished flow layout; sign-off ECO rerun after 10d58e6
+     - +0.871 (flow constraints, flow extraction, after the ECO stage)
+     - 0
+     - +0.047 (shift session, flow extraction)
+     - 0
+     - 0 router markers; kit DRC not finished
+     - 852,062 um2 and 37.0% at placement with 513 spare cells; 78,414 locked decaps (not counted)
+
 Records
 -------
 
@@ -152,3 +162,7 @@ Records
 * *Power reconciliation* (``power_reconciliation.rst``)
 * *Power integrity at 1.25 times peak* (``power_integrity.rst``)
 * *Third full pass* (``third_full_pass.rst``)
+* *Antenna check on the finished GDS* (``antenna_check.rst``)
+* *Delay-annotated simulation* (``delay_annotated_sim.rst``)
+* *Reproducible hand-off views* (``views_reproducible.rst``)
+* *Decaps and spare cells* (``decaps_spares.rst``)

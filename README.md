@@ -7,85 +7,104 @@ applies a per-bucket gain that a pilot tone keeps calibrated, computes X, Y and
 the sum for every bucket, accumulates them over 16 to 65,536 turns, streams
 the tables on an 8-bit port and keeps a 2,048-turn post-mortem history. You
 control it over SPI. The die is 2.735 x 2.900 mm with 86 pads, eight SRAM
-macros and about 52,000 standard cells (64,777 on the final layout, with the
-clock tree, repair buffers and antenna diodes).
+macros and about 52,000 standard cells (64,777 on the release 1.0
+layout, with the clock tree, repair buffers and antenna diodes).
 
-![routed chip](runs/final_layout.png)
+![routed chip, release 1.0](runs/final_layout.png)
 
 ## Status
 
-Release 1.0 is the layout of run `release-1`, made by `make signoff` in a
-clean checkout and judged by `signoff run signoff/bpm_chip.toml --release`
-at commit 9125932 (RTL frozen at e1b7232). The release run ends with
-**SIGNOFF PASS** (30 checks passed, none open; `signoff/pending` is
-empty), and the sign-off run of `make signoff` on the same layout, which also
-runs the kit's extra DRC rules, ends with **SIGNOFF PASS** as well.
+Release 1.0 is signed off. It is the layout of run `release-1`, tagged
+`v1.0` at commit 9125932 (RTL frozen at e1b7232), and both its sign-off
+runs end with **SIGNOFF PASS** (30 checks passed, none open). To rebuild it,
+check out the tag into a clean folder beside an empty `build/` and run
+`make signoff NUM_CORES=8`, then `signoff run signoff/bpm_chip.toml --release`
+(run record *Release 1.0*). That make signoff runs the project's checks one
+after the other and has no antenna or delay-annotated check.
 
-The stages through the finished flow layout ran from an empty `build/` at
-commit d523f26 and gave the same databases as run `full-3`. The sign-off ECO
-stage was then fixed (commit c37b42a, so that its check no longer drops the
-router's patches), and the recorded slack figures were renewed (9125932).
-`make signoff` was run again in the same checkout at each of these commits,
-and its content stamps started it at the first stage whose inputs had
-changed. An uninterrupted `make signoff` from an empty `build/` at 9125932
-has not been run. See `runs/release_1_0.rst`.
+Release 1.1 is a new base-layer revision of the same RTL and is not yet
+released. It adds locked decoupling cells in the free row sites, 513 spare
+cells for a metal-only change, an antenna check on the finished GDS, a
+delay-annotated simulation of the final netlist, and hand-off views that
+rebuild to the same bytes. Development run `dev-11` has taken the flow
+through the ECO stage at commits f2304bc, 79b3ac9 and 72e4b75. The release
+run, one uninterrupted `make signoff` from an empty `build/` at the release
+commit followed by `signoff run signoff/bpm_chip.toml --release`, has not
+been made, so release 1.1 has no sign-off verdict.
 
-| target | specification | measured | run |
+Figures of release 1.0 come from run `release-1` (stages of commits d523f26
+and c37b42a, sign-off and the project's checks at 9125932). Figures of
+`dev-11` come from the flow's finished layout of that run (before the
+sign-off ECO, stages at f2304bc, 79b3ac9 and 72e4b75, with the finish stage of
+79b3ac9), checked with the project's checks of commit 10d58e6.
+
+| target | specification | release 1.0 (`release-1`) | release 1.1 development (`dev-11`) |
 |---|---|---|---|
-| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns | `release-1`, sign-off |
-| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, in every mode | `release-1`, sign-off |
-| setup and hold uncertainty | 0.34 ns, 50 ps | in every mode's constraints; sign-off `sdc` passes | `release-1` |
-| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner; the 11 output pads' board load is judged against their delay tables | `release-1`, sign-off |
-| core utilization of the free area | at most 54% | 38.96% on the final layout (896,471 um2 of standard cells in 2,300,838 um2), 36.7% at placement; sign-off's 56.6% counts the macros with the cells | `release-1`, `full-3` |
-| die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | `release-1` |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS at 1.25 x 74.62 mW on the core grid (92.06 mW in all with the pads; MBIST puts 72.90 mW on the grid); sign-off's ir check passes at 1 x (0.455%) | `release-1`, `make check-ir` |
-| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst, 53.8% of the LEF limit (a VSS Metal1 rail at (2366.2, 2048.8) um by the east ring); worst via 15.7%, worst pad connection 11.1% | `release-1`, `make check-ir` |
-| register clock skew | not specified | 0.780 ns at slow (3.216 to 3.996 ns), 0.477 ns typical, 0.315 ns fast; SRAM clock pins 0.467 ns ahead of the register mean at slow | `release-1`, `make check-skew` |
-| throughput | one bucket a cycle | 100% | bench `+test=workload` |
-| size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | synthesis |
-
-Clock insertion by branch at slow on `release-1` (`make check-skew`): register
-tree from the `clk_adc` pad 3.216 to 3.996 ns, the 512 gated mask registers
-3.376 to 3.492 ns, SRAM clock pins 2.887 to 3.119 ns, the 136 `sclk`
-registers 2.082 to 2.101 ns (3.373 to 3.392 ns on `clk_adc` in shift mode).
-Sign-off's own `clock_skew_ns` (1.262 ns) is measured differently and is not
-a target.
+| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.871 ns on the flow's extraction after the ECO stage (flow constraints); sign-off not yet run |
+| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.047 ns on the flow's extraction after the ECO stage's shift session; sign-off not yet run |
+| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner, sign-off | to be judged after the sign-off ECO |
+| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 37.0% at placement (852,062 um2 with the 513 spare cells); decaps are physical cells and are not counted |
+| die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | not run |
+| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | not run |
+| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.694 ns at slow (3.192 to 3.886 ns), 0.428 typical, 0.284 fast; the 54 spare flops arrive at 3.214 to 3.786 ns at slow |
+| decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical (`make decap-report`) |
+| spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
+| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 8 markers on one net, ratio 200.7 against 200 (`make check-antenna`), open |
+| delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`) |
+| structure and equivalence with the spares | pass | pass, sign-off | pass, `signoff run --only structure,equiv` |
+| throughput | one bucket a cycle | 100% | same RTL |
+| size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | same netlist |
 
 Closed on `release-1`: every check of the release run (function: bench,
 coverage, mutants and gate-level simulation; equivalence and RTL match;
 structure; crossings; placement and macros; grid; routing and antennas;
 parasitics; slew, capacitance and fanout; slack in all three modes at every
 corner; clocks, constraints and exceptions; power and IR; DRC and LVS; goals
-and the recorded figures), and the project's checks (scan flush and capture,
-four-state, IR and current density at 1.25 times peak, TopMetal2 spacing,
-MBIST on the final netlist with an injected fail, register skew, floorplan),
-and the hand-off views (`make views`).
+and the recorded figures), the project's checks of that release (scan flush
+and capture, four-state, IR and current density at 1.25 times peak,
+TopMetal2 spacing, MBIST on the final netlist with an injected fail, register
+skew, floorplan), and the hand-off views.
+
+Added for release 1.1 and seen failing on a bad input: `make check-antenna`
+(the kit's antenna deck on the finished GDS with no credit for diodes of
+0.16 um2 or less; no marker on the release 1.0 GDS), `make check-sdf` (the
+final netlist in Icarus with SDF delays at slow and fast; passes on release
+1.0), `make decap-report`, `make spare-table`, and the views' manifest.
 
 Open or not run:
 
-- No uninterrupted `make signoff` from an empty `build/` at the
-  release commit has run. The stages up to the finished flow layout ran from
-  an empty `build/` at d523f26, the later runs of `make signoff` in the same
-  checkout resumed by the content stamps, and those commits changed none of
-  the earlier stages' inputs.
-- The release run leaves out the kit's extra DRC rules at this size. The
-  sign-off run of `make signoff` ran them, with no marker.
-- Sign-off's antenna check does not see nets at the SRAM edges, whose
-  abstracts carry no antenna values. The kit's antenna deck, run on the
-  release GDS with no credit for small diodes, found no marker, but that probe
-  was not run on a bad input (run record *Release 1.0*).
-- The comments of the stage scripts and the sign-off configuration were
-  reworded after the release (run history taken out), with no other change.
-  Because a stage's stamp hashes its whole script, `make` at the current
-  commit over the release build reruns the stages from the power grid; the release
-  layout is that of v1.0 (commit 9125932). The longer procedures of the clock
-  tree and grid scripts were left as they are.
+- Release 1.1 has no release run and no sign-off verdict. The sign-off ECO of
+  `dev-11` and the complete sign-off of its layout are still to run, and IR
+  drop and current density have not been judged with the spares and decaps in.
+- The antenna check fails on the flow's finished layout of `dev-11`. One net
+  into `place10038` reads a ratio of 200.7 in the kit's deck and 199.99 in
+  OpenROAD's check, which passes it. The sign-off ECO now gives a diode also
+  to each net within 5% of its limit (commit 10d58e6); its result is not yet
+  checked.
+- Metal1 spacing beside the decaps (rule M1.b) has not yet been judged. The
+  kit's DRC on the `dev-11` layout had not finished at this commit.
+- The SRAM abstracts do carry antenna values. Every input pin of both macros
+  has `ANTENNAGATEAREA` (0.20085 um2 on nearly all) and its metal area, so the
+  router's and sign-off's antenna checks see the nets into the SRAMs. The
+  README of release 1.0 said otherwise and was wrong.
+- No dynamic drop analysis is run, because no tool for it is on this machine.
+  The first-droop figure of `make decap-report` is an estimate of the charge
+  balance only (run record *Decaps and spare cells*).
+- `make check-sdf` judges function under the layout's delays. Icarus does not
+  evaluate timing checks, so setup, hold, recovery and removal rest on
+  sign-off's slack check. The kit's three-state pad model has no delay from
+  its enable, and the SDF carries no 5% derate (run record *Delay-annotated
+  simulation*).
+- The release run of 1.0 leaves out the kit's extra DRC rules at this size,
+  which the sign-off run of its `make signoff` ran with no marker.
+- Every detailed routing pass takes about twice as long with the decaps in the
+  rows. The route stage of `dev-11` took 87 minutes against 46 for `release-1`.
+- The longer procedures of the clock tree and grid scripts were left as they are.
 - The planned size of 31,000 cells was corrected to the synthesized 51,784
   at the nearest gain width (*Chervil-BPM specification*, section Size).
 
-The figures above come from run `release-1` (stages of commits d523f26 and
-c37b42a, sign-off and the project's checks at 9125932) unless another run is
-named. The flow's extraction equals sign-off's at every corner
+The flow's extraction equals sign-off's at every corner
 (`runs/parasitics_agreement.rst`), and the project's and sign-off's power
 figures agree (`runs/power_reconciliation.rst`).
 
@@ -94,7 +113,8 @@ figures agree (`runs/power_reconciliation.rst`).
 - `signoff`, the machine's sign-off command, is required: only its
   `SIGNOFF PASS` counts as signed off.
 - OpenROAD, OpenROAD-flow-scripts (synthesis), Yosys with read_slang,
-  Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
+  Verilator, Icarus Verilog (four-state and delay-annotated runs) and KLayout
+  (GDS, fill and the antenna deck), with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
@@ -105,9 +125,11 @@ figures agree (`runs/power_reconciliation.rst`).
 | `make place` | floorplan, scan replacement, power grid and placement |
 | `make route`, `make eco`, `make finish` | clock tree and routing, the timing ECO, and the GDS |
 | `make eco-signoff` | a last ECO on the parasitics that sign-off extracts from the finished layout, checked after each routing pass and finished again under `build/bpm_chip_eco` |
-| `make views` | the hand-off views of the signed-off layout into `build/views`, with a manifest |
+| `make views` | the hand-off views of the signed-off layout into `build/views`, with the spare-cell table and a manifest |
 | `make checks` | the project's own checks; `make checks-bad` shows each failing on its bad input |
-| `make signoff` | every stage to GDS and the sign-off ECO, then the sign-off command, the hand-off views and the project's own checks on that layout |
+| `make check-antenna`, `make check-sdf` | the kit's antenna deck on the finished GDS without credit for small diodes; the final netlist in Icarus with SDF delays at slow and fast (about 40 minutes) |
+| `make decap-report`, `make spare-table` | the decaps by region with their capacitance, leakage and a first-droop estimate; the spare cells by cell, name and place |
+| `make signoff` | every stage to GDS and the sign-off ECO, then the sign-off command, the hand-off views and the project's own checks side by side on that layout, with logs in `build/signoff_logs` |
 
 The test command is `make ci`. Build outputs go to `build/`, which you can
 make a link to a cache folder.
