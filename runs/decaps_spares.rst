@@ -152,8 +152,11 @@ sign-off ECO.
      - result
    * - decap count of the ECO and finish stages
      - 78,414, equal to the route stage
-   * - ``signoff run --only structure,equiv``
-     - both pass, with the spares in (``equiv``: 6 of 6 items)
+   * - ``signoff run --only drc,lvs,equiv,structure``
+     - all pass with the decaps and spares in. DRC ran 863 rules with the
+       kit's extra rules and density and found no marker (96 min), LVS
+       matched 25 of 25 items (78 min), ``equiv`` proved 5,618 registers
+       and 2,472 macro inputs
    * - ``make check-sdf``
      - passes at slow and fast, 0 annotation errors, 58,156 cells annotated
    * - ``make check-skew``
@@ -170,6 +173,19 @@ The antenna markers lie on net ``_08364_`` into ``place10038/A``::
 OpenROAD's ``check_antennas`` reads the same net at a cumulative Metal4 ratio
 of 199.99 against 200, so no antenna round gave it a diode. The sign-off ECO
 now runs ``repair_antennas`` with a 5% margin after each routing pass and
-routes again when it adds a diode (commit 10d58e6). The kit's DRC and LVS on
-this layout, and the sign-off ECO with that change, had not finished when this
-record was written.
+routes again when it adds a diode (commit 10d58e6). On ``dev-11`` its first
+pass added 6 diodes. The antenna check has not yet run on the layout of that
+sign-off ECO.
+
+Metal1 spacing
+--------------
+
+Release 1.0 left the decaps out on the claim that they break M1.b beside some
+cells. The kit's DRC on the flow's finished layout of ``dev-11``, with 78,414
+decaps placed before detailed routing, abutting plain fillers, other decaps and
+logic cells on their left, found no marker in any rule, M1.b included::
+
+    PASS  drc          3 of 3 items passed, 5736 s
+
+The claim is not borne out for decaps placed before detailed routing. Decaps
+added after routing were not tried, and the flow adds none.

@@ -143,7 +143,7 @@ table.
      - 0
      - +0.047 (shift session, flow extraction)
      - 0
-     - 0 router markers; kit DRC not finished
+     - 0 (kit DRC with the extra rules, flow's finished layout); LVS clean
      - 852,062 um2 and 37.0% at placement with 513 spare cells; 78,414 locked decaps (not counted)
 
 Records

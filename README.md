@@ -52,7 +52,8 @@ sign-off ECO, stages at f2304bc, 79b3ac9 and 72e4b75, with the finish stage of
 | spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
 | antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 8 markers on one net, ratio 200.7 against 200 (`make check-antenna`), open |
 | delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`) |
-| structure and equivalence with the spares | pass | pass, sign-off | pass, `signoff run --only structure,equiv` |
+| structure and equivalence with the spares | pass | pass, sign-off | pass, `signoff run --only drc,lvs,equiv,structure` on the flow's finished layout |
+| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: 863 KLayout rules with the kit's extra rules, no marker (96 min); LVS 25 of 25 items (78 min) |
 | throughput | one bucket a cycle | 100% | same RTL |
 | size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | same netlist |
 
@@ -82,8 +83,6 @@ Open or not run:
   OpenROAD's check, which passes it. The sign-off ECO now gives a diode also
   to each net within 5% of its limit (commit 10d58e6); its result is not yet
   checked.
-- Metal1 spacing beside the decaps (rule M1.b) has not yet been judged. The
-  kit's DRC on the `dev-11` layout had not finished at this commit.
 - The SRAM abstracts do carry antenna values. Every input pin of both macros
   has `ANTENNAGATEAREA` (0.20085 um2 on nearly all) and its metal area, so the
   router's and sign-off's antenna checks see the nets into the SRAMs. The
