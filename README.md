@@ -27,23 +27,27 @@ released. It adds locked decoupling cells in the free row sites, 513 spare
 cells for a metal-only change, an antenna check on the finished GDS, a
 delay-annotated simulation of the final netlist, and hand-off views that
 rebuild to the same bytes. Development run `dev-11` has taken the flow
-through the ECO stage at commits f2304bc, 79b3ac9 and 72e4b75. The release
+through the sign-off ECO (stages at f2304bc, 79b3ac9 and 72e4b75, the
+sign-off ECO at 10d58e6), and the recorded figures in `runs/signoff.csv` were
+renewed from its layout. The release
 run, one uninterrupted `make signoff` from an empty `build/` at the release
 commit followed by `signoff run signoff/bpm_chip.toml --release`, has not
 been made, so release 1.1 has no sign-off verdict.
 
 Figures of release 1.0 come from run `release-1` (stages of commits d523f26
 and c37b42a, sign-off and the project's checks at 9125932). Figures of
-`dev-11` come from the flow's finished layout of that run (before the
-sign-off ECO, stages at f2304bc, 79b3ac9 and 72e4b75, with the finish stage of
-79b3ac9), checked with the project's checks of commit 10d58e6.
+`dev-11` come from the layout of its sign-off ECO (stages at f2304bc,
+79b3ac9 and 72e4b75, the sign-off ECO at 10d58e6, the finish stage of
+79b3ac9) where `signoff run --only placement,routing,power,slack,constrained,exceptions`
+gives them, and otherwise from the flow's finished layout before the sign-off
+ECO, as the row says.
 
 | target | specification | release 1.0 (`release-1`) | release 1.1 development (`dev-11`) |
 |---|---|---|---|
-| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.871 ns on the flow's extraction after the ECO stage (flow constraints); sign-off not yet run |
-| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.047 ns on the flow's extraction after the ECO stage's shift session; sign-off not yet run |
-| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner, sign-off | to be judged after the sign-off ECO |
-| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 37.0% at placement (852,062 um2 with the 513 spare cells); decaps are physical cells and are not counted |
+| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.852 ns, sign-off's slack check on the sign-off ECO's layout (+0.200 from release 1.0) |
+| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.056 ns, sign-off's slack check (+0.003 from release 1.0) |
+| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner, sign-off | none over on the sign-off ECO's own check after its second pass; sign-off's electrical check not yet run |
+| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.28% (903,840 um2 of standard cells, sign-off's placement check), 37.0% at placement; decaps are physical cells and are not counted |
 | die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
 | static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | not run |
 | DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | not run |
@@ -54,6 +58,7 @@ sign-off ECO, stages at f2304bc, 79b3ac9 and 72e4b75, with the finish stage of
 | delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`) |
 | structure and equivalence with the spares | pass | pass, sign-off | pass, `signoff run --only drc,lvs,equiv,structure` on the flow's finished layout |
 | DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: 863 KLayout rules with the kit's extra rules, no marker (96 min); LVS 25 of 25 items (78 min) |
+| power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.85 mW, sign-off's power check |
 | throughput | one bucket a cycle | 100% | same RTL |
 | size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | same netlist |
 
@@ -75,9 +80,12 @@ final netlist in Icarus with SDF delays at slow and fast; passes on release
 
 Open or not run:
 
-- Release 1.1 has no release run and no sign-off verdict. The sign-off ECO of
-  `dev-11` and the complete sign-off of its layout are still to run, and IR
-  drop and current density have not been judged with the spares and decaps in.
+- Release 1.1 has no release run and no sign-off verdict. The complete
+  sign-off of the `dev-11` sign-off ECO's layout has not run. Sign-off's DRC,
+  LVS, structure and equivalence ran on its flow layout before that ECO, and
+  its placement, routing, power, slack, constraint and exception checks on the
+  ECO's layout. IR drop and current density have not been judged with the
+  spares and decaps in.
 - The antenna check fails on the flow's finished layout of `dev-11`. One net
   into `place10038` reads a ratio of 200.7 in the kit's deck and 199.99 in
   OpenROAD's check, which passes it. The sign-off ECO now gives a diode also
