@@ -138,13 +138,13 @@ table.
 
    * - ``dev-11``
      - f2304bc and 79b3ac9 (spares, decaps), 72e4b75 (ECO shift session); eight threads, from the synthesized netlist of ``release-1``
-     - finished flow layout; sign-off ECO rerun after 10d58e6
-     - +0.871 (flow constraints, flow extraction, after the ECO stage)
+     - sign-off ECO (10d58e6); sign-off's placement, routing, power, slack, constraint and exception checks on its layout, DRC and LVS on the flow layout before it
+     - +0.852 (sign-off)
      - 0
-     - +0.047 (shift session, flow extraction)
+     - +0.056 (sign-off)
      - 0
      - 0 (kit DRC with the extra rules, flow's finished layout); LVS clean
-     - 852,062 um2 and 37.0% at placement with 513 spare cells; 78,414 locked decaps (not counted)
+     - 903,840 um2 in the final layout, 39.28% of the free area, with 513 spare cells; 78,414 locked decaps (not counted)
 
 Records
 -------
