@@ -188,6 +188,15 @@ The sign-off ECO of ``dev-11`` (commit 10d58e6) took two passes::
     eco: check after pass 2: 0 pins over a slew or capacitance limit, setup 0.882 ns, hold 0.056 ns
 
 The decap count of its database equals the route stage's (78,414).
+
+The sweep did not reach net ``_08364_``. ``make check-antenna`` on the sign-off
+ECO's layout fails with the same 8 markers at a ratio of 200.7, and
+``check_antennas -net _08364_`` still reads 199.99. A trial of
+``repair_antennas -ratio_margin 15`` on the finished database reported no
+violation at all (``GRT-0012 Found 0 antenna violations``), so the margin of
+the repair does not reach a net whose ratio lies just under the limit in
+OpenROAD's reading. The antenna item stays open, and the release run waits
+for a fix.
 ``signoff run --only placement,routing,power,slack,constrained,exceptions
 --record`` on its layout passed every one of those checks and renewed the
 recorded figures.

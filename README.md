@@ -54,7 +54,7 @@ ECO, as the row says.
 | register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.694 ns at slow (3.192 to 3.886 ns), 0.428 typical, 0.284 fast; the 54 spare flops arrive at 3.214 to 3.786 ns at slow |
 | decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical (`make decap-report`) |
 | spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
-| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 8 markers on one net, ratio 200.7 against 200 (`make check-antenna`), open |
+| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 8 markers on one net, ratio 200.7 against 200, on the flow's and the sign-off ECO's layout (`make check-antenna`), open |
 | delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`) |
 | structure and equivalence with the spares | pass | pass, sign-off | pass, `signoff run --only drc,lvs,equiv,structure` on the flow's finished layout |
 | DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: 863 KLayout rules with the kit's extra rules, no marker (96 min); LVS 25 of 25 items (78 min) |
@@ -86,11 +86,15 @@ Open or not run:
   its placement, routing, power, slack, constraint and exception checks on the
   ECO's layout. IR drop and current density have not been judged with the
   spares and decaps in.
-- The antenna check fails on the flow's finished layout of `dev-11`. One net
-  into `place10038` reads a ratio of 200.7 in the kit's deck and 199.99 in
-  OpenROAD's check, which passes it. The sign-off ECO now gives a diode also
-  to each net within 5% of its limit (commit 10d58e6); its result is not yet
-  checked.
+- The antenna check fails on `dev-11`, on the flow's finished layout and on
+  the sign-off ECO's layout alike: 8 markers, all on net `_08364_` into
+  `place10038`, at a ratio of 200.7 in the kit's deck against 200.
+  OpenROAD's `check_antennas` reads that net at 199.99 and passes it. The
+  sign-off ECO's sweep with `repair_antennas -ratio_margin 5` (commit
+  10d58e6) added 6 diodes on other nets and none on this one, and a trial
+  with a margin of 15 on the finished database found no violation at all, so
+  the margin does not reach this net. A fix is still to be found and run
+  before the release run (run record *Decaps and spare cells*).
 - The SRAM abstracts do carry antenna values. Every input pin of both macros
   has `ANTENNAGATEAREA` (0.20085 um2 on nearly all) and its metal area, so the
   router's and sign-off's antenna checks see the nets into the SRAMs. The
