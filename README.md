@@ -51,11 +51,11 @@ ECO, as the row says.
 | die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
 | static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | not run |
 | DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | not run |
-| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.694 ns at slow (3.192 to 3.886 ns), 0.428 typical, 0.284 fast; the 54 spare flops arrive at 3.214 to 3.786 ns at slow |
+| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.694 ns at slow (3.192 to 3.886 ns), 0.428 typical, 0.284 fast; the 54 spare flops arrive at 3.214 to 3.786 ns at slow (flow's finished layout) |
 | decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical (`make decap-report`) |
 | spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
 | antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 8 markers on one net, ratio 200.7 against 200, on the flow's and the sign-off ECO's layout (`make check-antenna`), open |
-| delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`) |
+| delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`, flow's finished layout) |
 | structure and equivalence with the spares | pass | pass, sign-off | pass, `signoff run --only drc,lvs,equiv,structure` on the flow's finished layout |
 | DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: 863 KLayout rules with the kit's extra rules, no marker (96 min); LVS 25 of 25 items (78 min) |
 | power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.85 mW, sign-off's power check |
