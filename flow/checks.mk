@@ -3,13 +3,13 @@
 # Pair each check with a -bad target that must fail on a broken input
 .PHONY: checks checks-bad check-scan check-scan-bad check-xprop check-xprop-bad check-ir check-ir-bad \
   check-tm2 check-tm2-bad check-mbist-gates check-mbist-gates-bad check-skew check-skew-bad \
-  check-antenna check-antenna-bad
+  check-antenna check-antenna-bad antenna-margin-bad
 
 SIGNOFF_CHECKS += check-scan check-xprop check-ir check-tm2 check-mbist-gates check-skew check-antenna
 
 checks: check-scan check-xprop check-ir check-tm2 check-mbist-gates check-skew check-antenna
 checks-bad: check-scan-bad check-xprop-bad check-ir-bad check-tm2-bad check-mbist-gates-bad check-skew-bad \
-  check-antenna-bad
+  check-antenna-bad antenna-margin-bad
 
 CHECKS_DIR = build/checks
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
@@ -146,6 +146,15 @@ check-antenna-bad:
 	    || { echo "check-antenna-bad: no line matches '$$pattern'"; exit 1; }; \
 	done < tests/cases/antenna_bad.expected
 	@echo "check-antenna-bad: the check failed on the undriven wire and on the wire driven through Metal3"
+
+# The sign-off ECO's antenna margin on the flow's finished database, whose antenna rounds repair
+# to the kit's limits only: the raised factors must name nets that the kit's factors pass, and the
+# database written in between must carry the kit's factors again
+antenna-margin-bad: $(FINAL_ODB)
+	MARGIN_STEP=raise MARGIN_WORK=$(CHECKS_DIR)/antenna_margin CHECK_DB=$(FINAL_ODB) \
+	  $(CHECK_OPENROAD) tests/cases/antenna_margin_bad.tcl
+	MARGIN_STEP=plain MARGIN_WORK=$(CHECKS_DIR)/antenna_margin $(CHECK_OPENROAD) tests/cases/antenna_margin_bad.tcl
+	@echo "antenna-margin-bad: the margin named nets that the kit's rules pass"
 
 # Draw the layout picture
 layout-picture: $(FINAL_ODB)

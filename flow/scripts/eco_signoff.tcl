@@ -81,7 +81,8 @@ proc size_up {drivers} {
 
 # Legalize, drop the wires of every net on a new, resized or moved instance, route those
 # nets again, fill the rows, join the supplies and repair the antennas that the new wires
-# break, as the routing stage does
+# break, as the routing stage does. In this session the antenna checks and repairs read
+# the rules with their margin (below), so that a net near its limit gets a diode too.
 proc route_changes {before} {
   global filler_cells stage_dir
   set block [ord::get_db_block]
@@ -116,21 +117,6 @@ proc route_changes {before} {
   filler_placement $filler_cells
   global_connect
 
-  # Give a diode also to each net within 5% of its antenna limit. The kit's deck, which
-  # credits no diode of 0.16 um2 or less, read a ratio of 200.7 on a net that check_antennas
-  # read at 199.99 against 200.
-  set diode_count [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
-  remove_fillers
-  repair_antennas -ratio_margin 5
-  set added [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]] - $diode_count}]
-  filler_placement $filler_cells
-  check_placement
-  global_connect
-  puts "eco: $added diodes on nets within 5% of their antenna limit"
-  if {$added > 0} {
-    detailed_route -droute_end_iter 20 -verbose 1
-  }
-
   set round 0
   while {[set antenna_count [check_antennas]] > 0 && $round < 3} {
     incr round
@@ -142,13 +128,16 @@ proc route_changes {before} {
     global_connect
     detailed_route -droute_end_iter 20 -verbose 1
   }
-  puts "eco: antenna violations (nets) $antenna_count"
+  puts "eco: antenna violations within the margin (nets) $antenna_count"
   if {$antenna_count > 0} {
-    write_db $stage_dir/eco_failed.odb
-    error "the ECO left $antenna_count antenna nets"
+    write_plain_db $stage_dir/eco_failed.odb
+    error "the ECO left $antenna_count nets within $::antenna_margin_percent% of an antenna limit"
   }
   return [list $changed_count [dict size $touched_nets]]
 }
+
+# Antenna margin of the ECO session
+source [file dirname [info script]]/antenna_margin.tcl
 
 # Read the finished database of the last pass, or in a check session the ECO's routed copy,
 # in the flow constraints
@@ -185,8 +174,14 @@ if {$check_session} {
   set handle [open ${prefix}_slack.txt w]
   puts $handle "[worst_slack -max] [worst_slack -min]"
   close $handle
+  set handle [open ${prefix}_antenna.txt w]
+  puts $handle [check_antennas -report_file ${prefix}_antenna.rpt]
+  close $handle
   exit
 }
+
+# From here on, the ECO session's antenna checks and repairs read the rules with the margin
+raise_antenna_factors
 
 # Read the parasitics that sign-off extracted from that database, the last word on timing
 set spef_dir $::env(ECO_PARASITICS)
@@ -217,7 +212,7 @@ set max_passes 4
 set check_threads [expr {min($::env(NUM_CORES), 8)}]
 for {set pass 1} {1} {incr pass} {
   set copy $stage_dir/check_$pass.odb
-  write_db $copy
+  write_plain_db $copy
   set ::env(ECO_CHECK_DB) $copy
   set ::env(ECO_CHECK_PREFIX) $stage_dir/check_$pass
   puts "eco: checking pass $pass in a session of its own, log $stage_dir/check_$pass.log"
@@ -230,6 +225,16 @@ for {set pass 1} {1} {incr pass} {
   close $handle
   if {![string is double -strict $setup_slack] || ![string is double -strict $hold_slack]} {
     error "the check of pass $pass gave no slack"
+  }
+  set handle [open $stage_dir/check_${pass}_antenna.txt]
+  set antenna_count [string trim [read $handle]]
+  close $handle
+  if {![string is integer -strict $antenna_count]} {
+    error "the check of pass $pass gave no antenna count"
+  }
+  puts "eco: check after pass $pass: $antenna_count nets over an antenna limit of the kit's rules"
+  if {$antenna_count > 0} {
+    error "pass $pass left $antenna_count nets over an antenna limit; see $stage_dir/check_${pass}_antenna.rpt"
   }
   lassign [violating_drivers $stage_dir/check_${pass}_electrical.rpt] pins drivers
   puts [format "eco: check after pass %d: %d pins over a slew or capacitance limit, setup %.3f ns, hold %.3f ns" \
@@ -265,4 +270,5 @@ for {set pass 1} {1} {incr pass} {
 }
 
 check_decaps eco-signoff
+restore_antenna_factors
 save_stage eco
