@@ -112,7 +112,9 @@ ci:
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/ci/early
 	@echo "ci: floorplan and scan"
 	$(MAKE) check-floorplan
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: the stages' supply-pin check on a broken copy"
+	$(MAKE) supply-pins-bad
+	@echo "ci: 5 passed, 0 failed"
 
 # Quick checks before placement
 ci-check: $(SYNTH_DIR)/$(DESIGN).v

@@ -34,7 +34,7 @@ STAGE_SETTINGS = --value threads=$(THREADS) --ignore-env BUILD_DIR,NUM_CORES,NET
 %.inputs: FORCE
 	+@$(STAMP) update --output $(@:.inputs=.odb) $(STAGE_SETTINGS) $@ $(filter-out FORCE,$^)
 
-.PHONY: floorplan scan pdn place cts route eco finish check-floorplan check-floorplan-bad
+.PHONY: floorplan scan pdn place cts route eco finish check-floorplan check-floorplan-bad supply-pins-bad
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -113,6 +113,11 @@ check-floorplan-bad: $(PLACE_DB)
 	    || { echo "check-floorplan-bad: no failure for '$$pattern'"; exit 1; }; \
 	done < tests/cases/floorplan_bad.expected
 	@echo "check-floorplan-bad: the check failed on every broken target"
+
+# The stages' supply-pin check must fail on a placed database with two supply pins taken off
+# their nets
+supply-pins-bad: $(PLACE_DB)
+	CHECK_DB=$(PLACE_DB) $(STAGE) tests/cases/supply_pins_bad.tcl
 
 # Timing ECO on the parasitics that sign-off extracts from the finished layout
 ECO_BUILD = build/$(DESIGN)_eco

@@ -1,10 +1,12 @@
 # Chervil-BPM finishing and hand-off views
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/supply_pins.tcl
 
 load_stage eco slow
 set block [ord::get_db_block]
 check_decaps finish
+check_supply_pins finish
 set final_dir $build_dir/final
 file mkdir $final_dir
 set stage_start [clock seconds]

@@ -1,6 +1,7 @@
 # Chervil-BPM placement
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/supply_pins.tcl
 
 # Time the functional mode at the slow corner, where setup is signed off
 set sdc_files [list constraints/${design_name}_func.sdc]
@@ -199,6 +200,7 @@ set column_count [expr {int([ord::dbu_to_microns [$core dx]] / $spare_pitch)}]
 set row_count [expr {int([ord::dbu_to_microns [$core dy]] / $spare_pitch)}]
 set cluster_count 0
 set spare_count 0
+set all_spare_gates {}
 for {set row 0} {$row < $row_count} {incr row} {
   for {set column 0} {$column < $column_count} {incr column} {
     set x [expr {$core_x_min + ($column + 0.5) * $spare_pitch}]
@@ -295,15 +297,19 @@ for {set row 0} {$row < $row_count} {incr row} {
       }
     }
 
-    # Keep every repair off the spare gates, but not off the flops, which the tree builder
-    # would then leave out
-    foreach inst $spare_gates {
-      $inst setDoNotTouch 1
-    }
+    lappend all_spare_gates {*}$spare_gates
     incr cluster_count
   }
 }
 puts "Added $spare_count spare cells in $cluster_count clusters"
+
+# Join the spares to the supply nets, then keep every repair off the spare gates, but not off
+# the flops, which the tree builder would then leave out. global_connect passes over a
+# dont_touch instance, so the supplies come first.
+global_connect
+foreach inst $all_spare_gates {
+  $inst setDoNotTouch 1
+}
 
 # Repair slew, capacitance and fanout, with 20% of margin for the routed wires. The resizer
 # leaves a constant net alone, so lift the case analysis on scan_en meanwhile, which lets its
@@ -320,6 +326,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_supply_pins place
 estimate_parasitics -placement
 
 # Report utilization of the area that macros, halos and the keep-out leave free
