@@ -10,7 +10,7 @@ if {[info exists ::env(BUILD_DIR)]} {
 
 set thread_count 8
 if {[info exists ::env(NUM_CORES)]} {
-  set thread_count [expr {min($::env(NUM_CORES), 8)}]
+  set thread_count $::env(NUM_CORES)
 }
 set_thread_count $thread_count
 

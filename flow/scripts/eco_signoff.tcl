@@ -209,7 +209,7 @@ puts "eco: pass 1, instances changed $changed_count, nets routed again $routed_c
 # Check each routed pass on the flow's extraction, which equals sign-off's, and repair
 # again where the new wires or the sizing left a pin over its limit, up to four passes
 set max_passes 4
-set check_threads [expr {min($::env(NUM_CORES), 8)}]
+set check_threads $::env(NUM_CORES)
 for {set pass 1} {1} {incr pass} {
   set copy $stage_dir/check_$pass.odb
   write_plain_db $copy
