@@ -389,6 +389,29 @@ run itself is listed in the run table when it has been made.
        names and fails on an absolute path.
      - ``make views`` twice on one layout, and ``make views-bad`` (run record
        *Reproducible hand-off views*)
+   * - N7, R15
+     - The antenna check failed on ``dev-11``: one net at a ratio of 200.7
+       against 200 in the kit's deck, which OpenROAD's ``check_antennas`` read
+       at 199.99 and passed. ``repair_antennas -ratio_margin`` did not take it
+       on detailed routes, and the antenna checker reads the rules only once
+       in a session, so area factors changed after a first check do nothing.
+     - serious
+     - The sign-off ECO raises every layer's antenna area factor by 1/0.9
+       before its first check, so its rounds give diodes to nets within 10% of
+       a limit; the check session counts violations under the kit's rules and
+       the ECO stops on any.
+     - ``make check-antenna`` on ``dev-12`` (passes); ``make
+       antenna-margin-bad`` (run record *Release 1.1 development runs*)
+   * - N8, R14
+     - The spare gates and tie cells had their VDD and VSS pins on no net
+       (918 pins), because dont_touch was set before ``global_connect``, which
+       passes over such instances. LVS passed on the abutting rails; sign-off's
+       grid check failed and its IR analysis could not count their current.
+     - serious
+     - The spares are joined to the supplies before dont_touch is set, and the
+       placement and finishing stages stop on any supply pin on no supply net.
+     - sign-off's grid and ir checks; ``make supply-pins-bad`` in ``make ci``
+       (run record *Release 1.1 development runs*)
 
 Layout results
 --------------

@@ -13,6 +13,8 @@ a rule section missing. The probe in the run record *Release 1.0* ran the deck i
 Input                              Run time    Memory  Markers                                   Worst ratio
 =================================  ==========  ======  ========================================  ===========
 Release 1.0 GDS, ``bpm_chip``      25:46       2.9 GB  0 in all 31 rules                         none given
+``dev-11``, sign-off ECO's GDS     32:05       3.7 GB  8, Ant.b_Metal4 to Ant.b_TopMetal2        200.7
+``dev-12``, sign-off ECO's GDS     38:19       3.8 GB  0 in all 31 rules                         none given
 Bad input, ``antenna_bad``         0:03        0.4 GB  24, in Ant.b_Metal2 to Ant.b_TopMetal2    1654.9
 =================================  ==========  ======  ========================================  ===========
 
@@ -29,3 +31,7 @@ edits are in effect. Each flagged net gives two markers per rule, one on each ga
 The release GDS holds 65,608,255 shapes. KLayout used about one core for most of the run, although the
 deck was given three threads. A pass gives no worst ratio, because the report holds only markers. The
 check has not yet run inside ``make signoff``.
+
+The ``dev-11`` markers lie on one net that OpenROAD's ``check_antennas`` passes at 199.99. The sign-off
+ECO of ``dev-12`` gives a diode to every net within 10% of an antenna limit, and the check passes on its
+GDS (run record *Release 1.1 development runs*).

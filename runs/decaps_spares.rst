@@ -195,8 +195,9 @@ ECO's layout fails with the same 8 markers at a ratio of 200.7, and
 ``repair_antennas -ratio_margin 15`` on the finished database reported no
 violation at all (``GRT-0012 Found 0 antenna violations``), so the margin of
 the repair does not reach a net whose ratio lies just under the limit in
-OpenROAD's reading. The antenna item stays open, and the release run waits
-for a fix.
+OpenROAD's reading. The antenna item stayed open here; its fix, a 10% margin
+in the sign-off ECO's antenna rounds, and the run on which the check passes are
+in the run record *Release 1.1 development runs*.
 ``signoff run --only placement,routing,power,slack,constrained,exceptions
 --record`` on its layout passed every one of those checks and renewed the
 recorded figures.

@@ -145,6 +145,15 @@ table.
      - 0
      - 0 (kit DRC with the extra rules, flow's finished layout); LVS clean
      - 903,840 um2 in the final layout, 39.28% of the free area, with 513 spare cells; 78,414 locked decaps (not counted)
+   * - ``dev-12``
+     - the flow layout of ``dev-11``; sign-off ECO with the 10% antenna margin (the procedures of ca87c65, inline), eight threads
+     - sign-off ECO and finishing; complete sign-off (fails grid and ir: 918 spare supply pins on no net); ``make check-antenna`` passes
+     - +0.821 (sign-off, fast); +0.827 slow
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 (kit DRC with the extra rules); LVS clean
+     - 904,384 um2; 420 antenna diodes
 
 Records
 -------
@@ -166,3 +175,4 @@ Records
 * *Delay-annotated simulation* (``delay_annotated_sim.rst``)
 * *Reproducible hand-off views* (``views_reproducible.rst``)
 * *Decaps and spare cells* (``decaps_spares.rst``)
+* *Release 1.1 development runs* (``dev_1_1.rst``)

@@ -1,0 +1,193 @@
+Release 1.1 development runs
+============================
+
+This record follows the run record *Decaps and spare cells*, which left the
+antenna check failing on run ``dev-11``. It covers the antenna margin of the
+sign-off ECO (run ``dev-12``), the complete sign-off of that ECO's layout, the
+supply pins of the spare gates that this sign-off found on no net, and the
+tests of the stages at other thread counts.
+
+Antenna margin in the sign-off ECO (``dev-12``)
+------------------------------------------------
+
+The kit's deck, in the strict form of ``make check-antenna``, read a
+cumulative ratio of 200.7 against 200 on net ``_08364_`` of ``dev-11``, where
+``check_antennas -net _08364_ -verbose`` reads 199.99 on Metal4 (partial ratio
+178.06) and passes it. ``repair_antennas -ratio_margin 5`` and ``-ratio_margin
+15`` did not take the net on the detailed routes.
+
+Probes on the sign-off ECO's layout of ``dev-11`` showed that OpenROAD's
+antenna checker reads the technology's antenna rules once, at its first use in
+a session: every layer's area factor raised after a first ``check_antennas``
+changed nothing. Raised by 1/0.95 before the first check, the factors gave 16
+nets and 18 pins, ``_08364_`` among them; by 1/0.9, 45 nets and 53 pins, and
+``repair_antennas`` in that session inserted 99 diodes.
+
+Commit ca87c65 makes the sign-off ECO session raise the factors by 1/0.9
+before its first check, so that every antenna round of that session treats
+90% of a limit as a violation. The factors go back to the kit's values before
+any database is written, the check session after each pass counts violations
+under the kit's own rules, and the ECO stops on any. The script of ``make antenna-margin-bad``, run by hand with the same
+settings on the flow's finished database of ``dev-11``, found that the raised
+factors name 44 nets, ``_08364_`` among them, the kit's factors none, and that
+the database written in between carries the kit's factors again.
+
+Run ``dev-12`` is the sign-off ECO of ``dev-11``'s finished flow layout with
+this margin, written inline in ``eco_signoff.tcl`` before commit ca87c65 moved
+the same procedures unchanged into ``antenna_margin.tcl``. It ran on 8 threads
+beside other runs (load about 15 on 15 cores) and took 113 minutes, and the
+finishing of its layout 10.5 minutes::
+
+    eco: 15 drivers of pins over a slew or capacitance limit, 15 sized up
+    eco: 98 instances changed, 198 nets to route again
+    eco: antenna repair round 1, 49 nets        (105 diodes)
+    eco: antenna repair round 2, 3 nets         (3 diodes)
+    eco: antenna repair round 3, 1 nets         (1 diode)
+    eco: antenna violations within the margin (nets) 0
+    eco: check after pass 1: 0 nets over an antenna limit of the kit's rules
+    eco: check after pass 1: 0 pins over a slew or capacitance limit, setup 0.827 ns, hold 0.056 ns
+
+The finished layout holds 420 antenna diodes, against 317 on the sign-off
+ECO's layout of ``dev-11`` and 311 on the flow's layout.
+
+``make check-antenna`` on its GDS passed: 0 markers in every rule of the
+strict deck, in 38:19 (min:s) and 3.8 GB, beside the sign-off run.
+
+Complete sign-off of ``dev-12``
+-------------------------------
+
+``signoff run signoff/bpm_chip.toml -j 6 -D layout=build/bpm_chip_eco`` on
+that layout ended::
+
+    FAIL  grid         10 of 11 items passed, 312 s
+            fail pins: 918 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_00_00_nand2_0/VDD, ...
+    PASS  electrical   28 of 28 items passed, 779 s
+    PASS  slack        63 of 63 items passed, 784 s
+    PASS  routing      6 of 6 items passed, 2127 s
+    PASS  lvs          25 of 25 items passed, 3261 s
+    ERROR ir           0 of 1 items passed, 1371 s
+            error run: the current of spare_00_00_nand2_0, spare_00_00_nand2_1, spare_00_00_nand2_2 and 456 more cannot be counted, since their supply pins are on no supply net
+    PASS  drc          3 of 3 items passed, 5790 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL bpm_chip (not signed off): 28 passed; failed: grid, ir; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed as well (lock, design, size, structure, bench,
+antenna, placement, crossings, equiv, coverage, parasitics, corners, macros,
+constrained, clocks, sdc, power, mutants, rtl, goals). DRC ran with the kit's
+extra rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``release-1``
+     - ``dev-12``
+   * - setup, func and mbist, slow / typical / fast (ns)
+     - +0.652 / +0.958 / +0.800
+     - +0.827 / +0.980 / +0.821
+   * - setup, shift, slow (ns)
+     - +2.986
+     - +2.970
+   * - hold, func and mbist, slow / typical / fast (ns)
+     - +0.182 / +0.103 / +0.053
+     - +0.161 / +0.095 / +0.056
+   * - standard-cell area (um2)
+     - 896,268
+     - 904,384
+   * - power, workload at typical (mW)
+     - 92.36
+     - 92.84
+   * - signal wire (um)
+     - not recorded here
+     - 3,422,651, 411,395 vias
+
+The project's checks on the same layout, run by ``make`` with the layout's
+files named on the command line (``check-antenna`` by its tool directly, with
+the same arguments):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-antenna``
+     - passes, 0 markers
+   * - ``make check-sdf``
+     - passes at slow and fast, 0 annotation errors or warnings, 0 failed
+       bench checks (fast: 26 s compile, 2,205 s annotation and run)
+   * - ``make check-skew``
+     - register skew 0.690 ns at slow (3.192 to 3.882 ns), 0.424 typical,
+       0.279 fast; the 54 spare flops at 3.214 to 3.783 ns at slow, SRAM
+       pins 0.466 ns ahead of the register mean
+   * - ``make check-scan``
+     - passes (flush and capture, 151 SRAM read-data registers masked)
+   * - ``make decap-report``
+     - 78,414 ``sg13g2_decap_8``, 995,921 um2, at most 3.76 nF, 62.0 uW of
+       leakage at typical
+   * - ``make spare-table``
+     - 513 spare cells in 27 clusters
+
+The same figures for ``dev-11``'s flow layout are in the run record *Decaps and
+spare cells*.
+
+Spare gates on no supply net
+----------------------------
+
+The grid and ir failures have one cause. The placement stage set dont_touch on
+the spare gates and tie cells as it created them, and ``global_connect`` passes
+over a dont_touch instance, so none of the later calls joined their VDD and VSS
+pins (918 pins on 459 cells; the 54 spare flops, which carry no dont_touch,
+were joined). LVS passed because their rails abut the rows in the layout; the
+database and the DEF had the pins on no net, and sign-off's IR analysis cannot
+count their current.
+
+Commit 8196688 joins the spares to the supplies before dont_touch is set, and
+makes the placement and finishing stages stop on any supply pin that is on no
+supply net of its kind. ``make supply-pins-bad``, now part of ``make ci``,
+takes two supply pins of a placed database off their nets and requires the
+check to name both. On ``dev-11``'s placed database and ``dev-12``'s finished
+one the check names the same 918 pins.
+
+A placement run with the change, from the same synthesis, wrote a DEF whose
+COMPONENTS and NETS sections equal those of ``dev-11`` byte for byte; only the
+supply connections in SPECIALNETS differ.
+
+As a probe, not a flow stage, a copy of ``dev-12``'s finished database had its
+459 spare cells joined by ``global_connect`` and was written again with its
+DEF; the GDS is the same file. ``signoff run --only grid,ir`` on that copy:
+
+::
+
+    PASS  grid         11 of 11 items passed, 265 s
+
+Stages at other thread counts
+-----------------------------
+
+Databases written by the same scripts at different OpenROAD thread counts,
+compared by MD5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads compared
+     - result
+   * - floorplan, scan, power grid, placement
+     - 4, 6 and 8
+     - identical
+   * - clock tree (``tree.odb``, ``cts.odb``)
+     - 4 and 6
+     - identical
+   * - global route (``global_route.odb``)
+     - 4 and 6
+     - identical
+   * - route stage (``route.odb``, detailed route and two antenna rounds)
+     - 6 and 8
+     - identical (e55e4028...)
+
+The 4-thread stages were rebuilt by mistake, when ``make`` was given another
+``NUM_CORES`` in a checkout whose stamps hold the thread count; the flow's
+finished layout of ``dev-11``, which the ECO read, was not rebuilt. With this
+evidence, commit 934733c lets OpenROAD run on ``NUM_CORES`` threads instead of
+at most 8. The ECO stages, the finishing and the sign-off ECO were not
+compared at other thread counts.

@@ -26,39 +26,42 @@ Release 1.1 is a new base-layer revision of the same RTL and is not yet
 released. It adds locked decoupling cells in the free row sites, 513 spare
 cells for a metal-only change, an antenna check on the finished GDS, a
 delay-annotated simulation of the final netlist, and hand-off views that
-rebuild to the same bytes. Development run `dev-11` has taken the flow
-through the sign-off ECO (stages at f2304bc, 79b3ac9 and 72e4b75, the
-sign-off ECO at 10d58e6), and the recorded figures in `runs/signoff.csv` were
-renewed from its layout. The release
-run, one uninterrupted `make signoff` from an empty `build/` at the release
-commit followed by `signoff run signoff/bpm_chip.toml --release`, has not
-been made, so release 1.1 has no sign-off verdict.
+rebuild to the same bytes. Its release run, one uninterrupted `make signoff`
+from an empty `build/` at the release commit followed by `signoff run
+signoff/bpm_chip.toml --release`, has not been made, so release 1.1 has no
+sign-off verdict.
 
-Figures of release 1.0 come from run `release-1` (stages of commits d523f26
-and c37b42a, sign-off and the project's checks at 9125932). Figures of
-`dev-11` come from the layout of its sign-off ECO (stages at f2304bc,
-79b3ac9 and 72e4b75, the sign-off ECO at 10d58e6, the finish stage of
-79b3ac9) where `signoff run --only placement,routing,power,slack,constrained,exceptions`
-gives them, and otherwise from the flow's finished layout before the sign-off
-ECO, as the row says.
+The last development run, `dev-12`, is the sign-off ECO of `dev-11`'s flow
+layout (stages at f2304bc, 79b3ac9 and 72e4b75) with the 10% antenna margin of
+commit ca87c65, run with the same procedures written inline. Its complete
+sign-off run passed every check but two: grid and ir, because the spare gates'
+supply pins were on no net in the database (918 pins). Commit 8196688 joins
+them at placement and makes the stages stop on any such pin; a placement run
+with it gave the same components and nets. No full run of the flow has been
+made since that commit, so the release run will be the first. Figures of
+`dev-12` below come from its complete sign-off run (`signoff run -j 6 -D
+layout=build/bpm_chip_eco`) and the project's checks on the same layout
+(run record *Release 1.1 development runs*), except where the row says
+otherwise.
 
-| target | specification | release 1.0 (`release-1`) | release 1.1 development (`dev-11`) |
+| target | specification | release 1.0 (`release-1`) | release 1.1 development (`dev-12`) |
 |---|---|---|---|
-| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.852 ns, sign-off's slack check on the sign-off ECO's layout (+0.200 from release 1.0) |
-| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.056 ns, sign-off's slack check (+0.003 from release 1.0) |
-| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner, sign-off | none over on the sign-off ECO's own check after its second pass; sign-off's electrical check not yet run |
-| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.28% (903,840 um2 of standard cells, sign-off's placement check), 37.0% at placement; decaps are physical cells and are not counted |
+| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.827 ns in func and mbist (+0.980 typical, +0.821 fast); shift +2.970 ns, sign-off (+0.175 at slow from release 1.0) |
+| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.056 ns at fast, +0.095 typical, +0.161 slow, sign-off (+0.003 at fast) |
+| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner, sign-off | none over at any corner, sign-off's electrical check (28 of 28) |
+| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.31% (904,384 um2 of standard cells, sign-off's placement check, over the 2,300,838 um2 free area), 37.0% at placement; decaps are physical cells and are not counted |
 | die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | not run |
-| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | not run |
-| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.694 ns at slow (3.192 to 3.886 ns), 0.428 typical, 0.284 fast; the 54 spare flops arrive at 3.214 to 3.786 ns at slow (flow's finished layout) |
+| supply pins on the grid | every cell | pass, sign-off's grid check | fails: 918 pins of the spare gates and tie cells on no net; passes on a copy of the database with them joined (a probe, not the flow); fixed at placement in 8196688, not yet run |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | sign-off's ir check could not count the spares' current on the flow's database; on the probe copy it passes with 0.565% on VDD and 0.420% on VSS (limit 1.6%) |
+| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | see the open items |
+| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.690 ns at slow (3.192 to 3.882 ns), 0.424 typical, 0.279 fast; the 54 spare flops arrive at 3.214 to 3.783 ns at slow (`make check-skew`) |
 | decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical (`make decap-report`) |
 | spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
-| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 8 markers on one net, ratio 200.7 against 200, on the flow's and the sign-off ECO's layout (`make check-antenna`), open |
-| delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`, flow's finished layout) |
-| structure and equivalence with the spares | pass | pass, sign-off | pass, `signoff run --only drc,lvs,equiv,structure` on the flow's finished layout |
-| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: 863 KLayout rules with the kit's extra rules, no marker (96 min); LVS 25 of 25 items (78 min) |
-| power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.85 mW, sign-off's power check |
+| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 0 markers (`make check-antenna`); `dev-11` had 8 on one net |
+| delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`) |
+| structure and equivalence with the spares | pass | pass, sign-off | pass, sign-off |
+| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: the kit's rules with its extra rules, no marker (97 min); LVS 25 of 25 items (54 min) |
+| power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.84 mW, sign-off's power check |
 | throughput | one bucket a cycle | 100% | same RTL |
 | size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | same netlist |
 
@@ -74,31 +77,22 @@ skew, floorplan), and the hand-off views.
 
 Added for release 1.1 and seen failing on a bad input: `make check-antenna`
 (the kit's antenna deck on the finished GDS with no credit for diodes of
-0.16 um2 or less; no marker on the release 1.0 GDS), `make check-sdf` (the
-final netlist in Icarus with SDF delays at slow and fast; passes on release
-1.0), `make decap-report`, `make spare-table`, and the views' manifest.
+0.16 um2 or less), `make check-sdf` (the final netlist in Icarus with SDF
+delays at slow and fast), `make decap-report`, `make spare-table`, the views'
+manifest, the sign-off ECO's antenna margin (`make antenna-margin-bad`) and the
+stages' supply-pin check (`make supply-pins-bad`).
 
 Open or not run:
 
-- Release 1.1 has no release run and no sign-off verdict. The complete
-  sign-off of the `dev-11` sign-off ECO's layout has not run. Sign-off's DRC,
-  LVS, structure and equivalence ran on its flow layout before that ECO, and
-  its placement, routing, power, slack, constraint and exception checks on the
-  ECO's layout. IR drop and current density have not been judged with the
-  spares and decaps in.
-- The antenna check fails on `dev-11`, on the flow's finished layout and on
-  the sign-off ECO's layout alike: 8 markers, all on net `_08364_` into
-  `place10038`, at a ratio of 200.7 in the kit's deck against 200.
-  OpenROAD's `check_antennas` reads that net at 199.99 and passes it. The
-  sign-off ECO's sweep with `repair_antennas -ratio_margin 5` (commit
-  10d58e6) added 6 diodes on other nets and none on this one, and a trial
-  with a margin of 15 on the finished database found no violation at all, so
-  the margin does not reach this net. A fix is still to be found and run
-  before the release run (run record *Decaps and spare cells*).
-- The SRAM abstracts do carry antenna values. Every input pin of both macros
-  has `ANTENNAGATEAREA` (0.20085 um2 on nearly all) and its metal area, so the
-  router's and sign-off's antenna checks see the nets into the SRAMs. The
-  README of release 1.0 said otherwise and was wrong.
+- Release 1.1 has no release run and no sign-off verdict. The flow with the
+  supply-pin fix (8196688) and on `NUM_CORES` threads (934733c) has not run
+  from synthesis to sign-off; the release run will be its first.
+- Sign-off's grid and ir checks fail on `dev-12` (above). The project's
+  `make check-ir` on `dev-12` did not finish in this session's record, so
+  current density with the spares and decaps in has not been judged.
+- The sign-off ECO's antenna margin is 10% of each limit. The kit's deck and
+  OpenROAD differed by 0.35% on the one net where both were read; a larger
+  difference on another net would show as a marker of `make check-antenna`.
 - No dynamic drop analysis is run, because no tool for it is on this machine.
   The first-droop figure of `make decap-report` is an estimate of the charge
   balance only (run record *Decaps and spare cells*).
@@ -110,10 +104,20 @@ Open or not run:
 - The release run of 1.0 leaves out the kit's extra DRC rules at this size,
   which the sign-off run of its `make signoff` ran with no marker.
 - Every detailed routing pass takes about twice as long with the decaps in the
-  rows. The route stage of `dev-11` took 87 minutes against 46 for `release-1`.
+  rows. The route stage of `dev-11` took 87 minutes against 46 for
+  `release-1`, and the sign-off ECO of `dev-12` needed three antenna rounds,
+  each a detailed routing pass.
+- The ECO stages, the finishing and the sign-off ECO have not been compared
+  at different thread counts; the stages up to routing gave identical
+  databases at 4, 6 and 8 threads.
 - The longer procedures of the clock tree and grid scripts were left as they are.
 - The planned size of 31,000 cells was corrected to the synthesized 51,784
   at the nearest gain width (*Chervil-BPM specification*, section Size).
+
+The SRAM abstracts carry antenna values: every input pin of both macros has
+`ANTENNAGATEAREA` (0.20085 um2 on nearly all) and its metal area, so the
+router's and sign-off's antenna checks see the nets into the SRAMs. The README
+of release 1.0 said otherwise and was wrong.
 
 The flow's extraction equals sign-off's at every corner
 (`runs/parasitics_agreement.rst`), and the project's and sign-off's power
@@ -131,7 +135,7 @@ figures agree (`runs/power_reconciliation.rst`).
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks: lock, design and bench, the flow through placement, the early sign-off run, the floorplan check |
+| `make ci` | the landing checks: lock, design and bench, the flow through placement, the early sign-off run, the floorplan check, the supply-pin check on a broken copy |
 | `make synth` | synthesis into `build/bpm_chip/synth` |
 | `make place` | floorplan, scan replacement, power grid and placement |
 | `make route`, `make eco`, `make finish` | clock tree and routing, the timing ECO, and the GDS |
