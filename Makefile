@@ -96,11 +96,21 @@ signoff-views:
 	$(MAKE) views VIEWS_SOURCE=$(ECO_BUILD)/final > $(SIGNOFF_LOGS)/views.log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/views.log; false; }
 	@echo "signoff: views written, see $(SIGNOFF_LOGS)/views.log"
 
+# The project's checks run four at a time, each in its own make with its own log, and all of
+# them run even when one fails. The bench that two of them share is built first, so that no two
+# makes build it at once.
+SIGNOFF_CHECK_JOBS = 4
+SIGNOFF_LAYOUT = FINAL_ODB=$(ECO_FINAL_DB) FINAL_GDS=$(ECO_BUILD)/final/$(DESIGN).gds \
+  FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v
+
 signoff-checks:
-	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) $(check) FINAL_ODB=$(ECO_FINAL_DB) \
-	  FINAL_GDS=$(ECO_BUILD)/final/$(DESIGN).gds FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
-	  > $(SIGNOFF_LOGS)/$(check).log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/$(check).log; false; } && \
-	  echo "signoff: $(check) passed" &&) true
+	$(MAKE) $(GATE_BENCH) $(SIGNOFF_LAYOUT) > $(SIGNOFF_LOGS)/gate_bench.log 2>&1 \
+	  || { tail -40 $(SIGNOFF_LOGS)/gate_bench.log; false; }
+	$(MAKE) -k -j$(SIGNOFF_CHECK_JOBS) $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+
+signoff-check-%:
+	$(MAKE) $* $(SIGNOFF_LAYOUT) > $(SIGNOFF_LOGS)/$*.log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/$*.log; false; }
+	@echo "signoff: $* passed"
 
 # Landing checks
 ci:

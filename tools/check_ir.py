@@ -204,6 +204,18 @@ def evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells):
 
     index = ShapeIndex(out / "shapes.txt", net, dbu)
     skipped = {"pin link": [0, 0.0], "off the grid": [0, 0.0]}
+
+    # The solver joins each cell's supply pin to every rail node under it, so a link that lies on
+    # no supply shape runs between a node of a cell's pin and the rail. The kit's cells join every
+    # rect of a supply pin through the rect along the cell's edge, which is the rail itself, so the
+    # current of such a link flows along the rail: judge it at the rail's width on the rail's
+    # layer, and at the layer's minimum width elsewhere.
+    rail_widths = {}
+    for table in index.wires.values():
+        for shape in table:
+            if shape["type"] == "followpin":
+                width = narrow_side(shape["box"]) / dbu
+                rail_widths[shape["layer"]] = min(width, rail_widths.get(shape["layer"], width))
     links = []
 
     with open(out / f"current_{net}.csv") as handle:
@@ -221,11 +233,11 @@ def evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells):
                     shape = max(found, key=lambda item: narrow_side(item["box"]))
                     width = narrow_side(shape["box"]) / dbu
                 else:
-                    # A link inside a cell's pin is judged at the layer's minimum width
+                    # A link inside a cell's pin is judged at the rail's width (above)
                     skipped["off the grid"][0] += 1
                     skipped["off the grid"][1] = max(skipped["off the grid"][1], current)
                     shape = None
-                    width = widths[layer0]
+                    width = rail_widths.get(layer0, widths[layer0])
                 ratio = current * 1e3 / width / (CURRENT_SHARE * limits[layer0])
                 if shape is not None and ratio > shape["ratio"]:
                     shape.update(ratio=ratio, current=current, width=width, place=(x0 / dbu, y0 / dbu))
@@ -270,7 +282,7 @@ def evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells):
              "layer": worst_row["Layer"], "place": (float(worst_row["X location"]), float(worst_row["Y location"])),
              "instance_drop": SUPPLY_V - float(worst_row["Voltage"]) if net == "VDD" else float(worst_row["Voltage"])}
     return {"worst": worst, "elements": elements, "skipped": skipped, "links": links, "voltages": voltages,
-            "drops": drops, "index": index}
+            "drops": drops, "index": index, "rail_widths": rail_widths}
 
 
 # Read the places of pads, macros and the keep-out
@@ -735,8 +747,10 @@ def main():
                               f" {element['place'][1]:.1f}), {kind}")
             count, largest = evaluation["skipped"]["off the grid"]
             if count:
-                report.append(f"  {net} {count} links inside cell pins judged at the minimum width,"
-                              f" largest {LOAD_SCALE * largest * 1e3:.4f} mA")
+                rails = ", ".join(f"{layer} {width:.2f} um" for layer, width in sorted(evaluation["rail_widths"].items()))
+                report.append(f"  {net} {count} links inside cell pins judged at the rail's width"
+                              f" ({rails or 'no rail'}; elsewhere the minimum width), largest"
+                              f" {LOAD_SCALE * largest * 1e3:.4f} mA")
             count, largest = evaluation["skipped"]["pin link"]
             if count:
                 report.append(f"  {net} {count} links between a pin's layers with no via of the grid, largest"
