@@ -150,7 +150,12 @@ one the check names the same 918 pins.
 
 A placement run with the change, from the same synthesis, wrote a DEF whose
 COMPONENTS and NETS sections equal those of ``dev-11`` byte for byte; only the
-supply connections in SPECIALNETS differ.
+supply connections in SPECIALNETS differ. Its clock tree (4 threads) and route
+stage (8 threads, run outside ``make``) gave the same again: the COMPONENTS and
+NETS sections of the routed DEF equal those of ``dev-11``'s route stage (MD5
+9faba308... and 871235c7...), with the same 299 antenna diodes. Joining the
+spares to the supplies therefore moves no cell and no wire through routing.
+The later stages were not run with the change.
 
 As a probe, not a flow stage, a copy of ``dev-12``'s finished database had its
 459 spare cells joined by ``global_connect`` and was written again with its
@@ -191,3 +196,50 @@ finished layout of ``dev-11``, which the ECO read, was not rebuilt. With this
 evidence, commit 934733c lets OpenROAD run on ``NUM_CORES`` threads instead of
 at most 8. The ECO stages, the finishing and the sign-off ECO were not
 compared at other thread counts.
+
+Current density with the decaps (``make check-ir``)
+---------------------------------------------------
+
+``make check-ir`` on ``dev-12``'s finished layout failed current density, with
+drop well inside its limit::
+
+    VDD drop 8.48 mV, 0.706% of 1.2 V (limit 2.00%)
+    VSS drop 6.32 mV, 0.527% of 1.2 V (limit 2.00%)
+    VSS Metal1     216.5% of the limit (70% of 1.0 mA/um), 0.242 mA at (2350.0, 2086.2), cell pin
+    VSS 96796 links inside cell pins judged at the minimum width, largest 0.2425 mA
+
+(workload, at 1.25 times the core grid's 75.11 mW). On release 1.0 the same
+check counted 16,633 such links on VSS, the largest 0.063 mA, and its worst
+VSS Metal1 element was a rail at 76.9%.
+
+The failing elements are links that lie on no supply shape. The solver joins
+each cell's supply pin to every rail node under it, so such a link runs
+between a node of a cell's pin, at the centre of the pin's rects, and the
+rail. With a decap in nearly every free site, the row current passes through
+these links in series with the rail's own links, not beside them: the current
+that crosses any point of the worst row stays at about 0.19 mA. The check judged the links at Metal1's minimum width of
+0.16 um. In the kit's cells every rect of a supply pin joins the others only
+through the 0.44 um rect along the cell's edge, which is the rail, so the
+current flows along the rail. Commit f65d81f judges these links at the rail's
+width, read from the grid's followpins (0.44 um on Metal1), and at the layer's
+minimum width on any layer without followpins.
+
+Re-judged on the same analysis (``--evaluate-only``), the check passes::
+
+    VSS Metal1      86.2% of the limit (70% of 1.0 mA/um), 0.266 mA at (362.4, 1587.6), strap
+    VSS 96796 links inside cell pins judged at the rail's width (Metal1 0.44 um; elsewhere the minimum width), largest 0.2425 mA
+    VDD Metal1      65.3% of the limit (70% of 1.0 mA/um), 0.201 mA at (2365.0, 2196.2), strap
+    mbist: VSS Metal1 81.8%, VDD Metal1 58.7%
+
+The worst element is now a VSS rail near the west VSS pad at 86.2% of the
+allowance (60% of the LEF limit), against 76.9% on release 1.0; the largest
+in-pin link reads 78.7%. ``make check-ir-bad`` still fails on its cut drop
+limit. This analysis ran on the database whose spare gates had no supply, so
+their current, leakage alone since their inputs are tied, was left out.
+
+Landing checks
+--------------
+
+``make ci`` in a clean clone of commit 395f178, through ``.ci/run``, passed in
+14 minutes 17 seconds (``ci: 5 passed, 0 failed``), with the supply-pin check
+on its broken copy.

@@ -40,9 +40,9 @@ them at placement and makes the stages stop on any such pin; a placement run
 with it gave the same components and nets. No full run of the flow has been
 made since that commit, so the release run will be the first. Figures of
 `dev-12` below come from its complete sign-off run (`signoff run -j 6 -D
-layout=build/bpm_chip_eco`) and the project's checks on the same layout
-(run record *Release 1.1 development runs*), except where the row says
-otherwise.
+layout=build/bpm_chip_eco`, scripts as of ca87c65) and the project's checks
+on the same layout (tools as of f65d81f; run record *Release 1.1 development
+runs*), except where the row says otherwise.
 
 | target | specification | release 1.0 (`release-1`) | release 1.1 development (`dev-12`) |
 |---|---|---|---|
@@ -52,8 +52,8 @@ otherwise.
 | core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.31% (904,384 um2 of standard cells, sign-off's placement check, over the 2,300,838 um2 free area), 37.0% at placement; decaps are physical cells and are not counted |
 | die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
 | supply pins on the grid | every cell | pass, sign-off's grid check | fails: 918 pins of the spare gates and tie cells on no net; passes on a copy of the database with them joined (a probe, not the flow); fixed at placement in 8196688, not yet run |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | sign-off's ir check could not count the spares' current on the flow's database; on the probe copy it passes with 0.565% on VDD and 0.420% on VSS (limit 1.6%) |
-| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | see the open items |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.706% on VDD, 0.527% on VSS (`make check-ir`, the spares' leakage left out); sign-off's ir check could not count the spares' current on the flow's database, and on the probe copy passes with 0.565% and 0.420% (its limit 1.6%) |
+| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | 86.2% of that allowance at worst, a VSS Metal1 rail (`make check-ir` as of f65d81f, which judges links inside cell pins at the rail's width; 216.5% under the former minimum-width rule) |
 | register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.690 ns at slow (3.192 to 3.882 ns), 0.424 typical, 0.279 fast; the 54 spare flops arrive at 3.214 to 3.783 ns at slow (`make check-skew`) |
 | decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical (`make decap-report`) |
 | spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
@@ -87,9 +87,17 @@ Open or not run:
 - Release 1.1 has no release run and no sign-off verdict. The flow with the
   supply-pin fix (8196688) and on `NUM_CORES` threads (934733c) has not run
   from synthesis to sign-off; the release run will be its first.
-- Sign-off's grid and ir checks fail on `dev-12` (above). The project's
-  `make check-ir` on `dev-12` did not finish in this session's record, so
-  current density with the spares and decaps in has not been judged.
+- Sign-off's grid and ir checks fail on `dev-12` (above). A route stage with
+  the fix gave the same cells and wires as `dev-11`'s; the stages after it
+  have not run with the fix.
+- `make check-ir` judges links inside cell pins at the rail's width since
+  f65d81f. Before, it judged them at Metal1's minimum width, and with the
+  decaps in the rows `dev-12` failed at 216.5% of the allowance; re-judged it
+  passes at 86.2% (run record *Release 1.1 development runs*). The solver's
+  model of cell pins and rails, which this rests on, is described in the run
+  record *Power integrity at 1.25 times peak*.
+- `make signoff` now runs the project's checks four at a time. That recipe
+  has run only in part on `dev-12`'s layout, outside a full build.
 - The sign-off ECO's antenna margin is 10% of each limit. The kit's deck and
   OpenROAD differed by 0.35% on the one net where both were read; a larger
   difference on another net would show as a marker of `make check-antenna`.
