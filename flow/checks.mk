@@ -157,8 +157,10 @@ antenna-margin-bad: $(FINAL_ODB)
 	@echo "antenna-margin-bad: the margin named nets that the kit's rules pass"
 
 # Draw the layout picture
+LAYOUT_PICTURE = runs/final_layout.png
+
 layout-picture: $(FINAL_ODB)
-	PICTURE_DB=$(FINAL_ODB) PICTURE_FILE=runs/final_layout.png $(CHECK_OPENROAD) tools/layout_picture.tcl
+	PICTURE_DB=$(FINAL_ODB) PICTURE_FILE=$(LAYOUT_PICTURE) $(CHECK_OPENROAD) tools/layout_picture.tcl
 
 # Register clock arrival by branch, every mode at every corner
 check-skew: $(FINAL_ODB)
