@@ -243,3 +243,40 @@ Landing checks
 ``make ci`` in a clean clone of commit 395f178, through ``.ci/run``, passed in
 14 minutes 17 seconds (``ci: 5 passed, 0 failed``), with the supply-pin check
 on its broken copy.
+
+The project's checks four at a time
+-----------------------------------
+
+``make signoff`` ran the project's checks one after the other, which on
+``dev-12``'s layout would take about 135 minutes (the antenna and
+delay-annotated checks near 40 each), longer than the sign-off command. Commit
+f65d81f runs them four at a time, each in its own make with its own log, after
+building once the bench that two of them share. ``make signoff-checks`` with
+the layout's files given through ``SIGNOFF_LAYOUT``, on the probe copy of
+``dev-12`` with the spares joined, ran nine of them (all but the floorplan
+check, whose input is a stage of the build) in about 55 minutes beside
+another sign-off run; all passed::
+
+    signoff: check-tm2 passed
+    signoff: check-xprop passed
+    signoff: check-mbist-gates passed
+    signoff: check-skew passed
+    signoff: decap-report passed
+    signoff: check-scan passed
+    signoff: check-ir passed
+    signoff: check-antenna passed
+    signoff: check-sdf passed
+
+Its ``make check-ir`` gave the figures above (VSS Metal1 86.2%, drop 0.706% and
+0.527%). A first try that named the layout through ``ECO_BUILD`` as an absolute
+path made the views' rule for the layout's database collide with the flow's,
+and the checks began to rebuild the clock tree of another build; it was
+stopped, and its results are not used.
+
+Recorded figures
+----------------
+
+``signoff run --only placement,routing,power,slack,constrained,exceptions
+--record`` on ``dev-12``'s layout passed all six checks and renewed
+``runs/signoff.csv`` (commit d774cdb): setup +0.820681 ns (fast corner), hold
++0.055503 ns, power 92.8427 mW, cell area 904,384 um2, 3.42265e6 um of wire.

@@ -97,7 +97,8 @@ Open or not run:
   model of cell pins and rails, which this rests on, is described in the run
   record *Power integrity at 1.25 times peak*.
 - `make signoff` now runs the project's checks four at a time. That recipe
-  has run only in part on `dev-12`'s layout, outside a full build.
+  has run on a copy of `dev-12`'s layout outside a full build, with nine of
+  the ten checks (all passed), not yet inside `make signoff`.
 - The sign-off ECO's antenna margin is 10% of each limit. The kit's deck and
   OpenROAD differed by 0.35% on the one net where both were read; a larger
   difference on another net would show as a marker of `make check-antenna`.
