@@ -36,9 +36,11 @@ layout (stages at f2304bc, 79b3ac9 and 72e4b75) with the 10% antenna margin of
 commit ca87c65, run with the same procedures written inline. Its complete
 sign-off run passed every check but two: grid and ir, because the spare gates'
 supply pins were on no net in the database (918 pins). Commit 8196688 joins
-them at placement and makes the stages stop on any such pin; a placement run
-with it gave the same components and nets. No full run of the flow has been
-made since that commit, so the release run will be the first. Figures of
+them at placement and makes the stages stop on any such pin; placement and
+route stages run with it gave the same cells and wires as `dev-11`. No full
+run of the flow has been made since that commit, so the release run will be
+the first. The figures in `runs/signoff.csv` were renewed from `dev-12`'s
+layout at d774cdb. Figures of
 `dev-12` below come from its complete sign-off run (`signoff run -j 6 -D
 layout=build/bpm_chip_eco`, scripts as of ca87c65) and the project's checks
 on the same layout (tools as of f65d81f; run record *Release 1.1 development
