@@ -242,7 +242,9 @@ Landing checks
 
 ``make ci`` in a clean clone of commit 395f178, through ``.ci/run``, passed in
 14 minutes 17 seconds (``ci: 5 passed, 0 failed``), with the supply-pin check
-on its broken copy.
+on its broken copy. It passed again at commit 7d687d7, with the parallel
+sign-off checks and the rail-width rule of ``make check-ir`` in, in 12 minutes
+7 seconds.
 
 The project's checks four at a time
 -----------------------------------
