@@ -130,9 +130,9 @@ The SRAM abstracts carry antenna values: every input pin of both macros has
 router's and sign-off's antenna checks see the nets into the SRAMs. The README
 of release 1.0 said otherwise and was wrong.
 
-The flow's extraction equals sign-off's at every corner
-(`runs/parasitics_agreement.rst`), and the project's and sign-off's power
-figures agree (`runs/power_reconciliation.rst`).
+The flow's extraction equals sign-off's at every corner (run record *Flow
+parasitics against sign-off*), and the project's and sign-off's power figures
+agree (run record *Power reconciliation*).
 
 ## Tools
 
