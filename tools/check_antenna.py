@@ -199,8 +199,11 @@ def main():
     # Remove the last run's report, so that a run that writes none cannot pass on it
     lyrdb = work / "antenna.lyrdb"
     lyrdb.unlink(missing_ok=True)
-    command = [klayout, "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={arguments.top}",
-               "-rd", f"report={lyrdb}", "-rd", f"threads={arguments.threads}", "-rd", f"log={work / 'deck.log'}"]
+    # KLayout takes a relative report path from the layout's folder, not from the working folder,
+    # so every path goes to the deck in full
+    command = [klayout, "-b", "-r", str(deck.resolve()), "-rd", f"input={gds.resolve()}",
+               "-rd", f"topcell={arguments.top}", "-rd", f"report={lyrdb.resolve()}",
+               "-rd", f"threads={arguments.threads}", "-rd", f"log={(work / 'deck.log').resolve()}"]
     elapsed, peak_kb = run_klayout(command, work / "klayout.log", arguments.timeout)
     minutes, seconds = divmod(int(elapsed), 60)
     print(f"check-antenna: klayout finished in {minutes}:{seconds:02d} (min:s), peak memory {peak_kb / 1048576:.1f} GB")
