@@ -379,7 +379,10 @@ run itself is listed in the run table when it has been made.
      - minor
      - Release 1.1 is one uninterrupted ``make signoff`` from an empty
        ``build/`` at the release commit.
-     - the release run of 1.1 (not yet made)
+     - the release run of 1.1. Its first try, ``release-1.1a`` at 9a95f4d,
+       ran uninterrupted from an empty ``build/``; both sign-off runs passed,
+       and ``make signoff`` failed on N9. It is to be made again (run record
+       *Release 1.1*)
    * - N6
      - A clean rebuild gave other sums for the GDS, the three SPEF and the three
        Liberty views, and the manifest recorded a machine path.
@@ -412,6 +415,20 @@ run itself is listed in the run table when it has been made.
        placement and finishing stages stop on any supply pin on no supply net.
      - sign-off's grid and ir checks; ``make supply-pins-bad`` in ``make ci``
        (run record *Release 1.1 development runs*)
+
+   * - N9
+     - ``make check-antenna`` could not run inside ``make signoff``: it gave
+       KLayout the report path relative to the working folder, and KLayout
+       takes a relative report path from the layout's folder, so the deck
+       stopped when it could not save its report. The development runs had
+       named the work folder in full. ``make check-antenna-bad``, had it run
+       with the default folder, would have shown it: it then failed, finding
+       none of its expected lines, because the check stopped on the missing
+       report before it counted any marker.
+     - serious
+     - The check gives KLayout every path in full (commit 143f9c7).
+     - ``make check-antenna-bad`` with the default work folder; the fixed
+       check on the layout of ``release-1.1a`` (run record *Release 1.1*)
 
 Layout results
 --------------

@@ -155,6 +155,16 @@ table.
      - 0 (kit DRC with the extra rules); LVS clean
      - 904,384 um2; 420 antenna diodes
 
+   * - ``release-1.1a``
+     - ``make signoff NUM_CORES=14`` from an empty ``build/`` in a clean clone of 9a95f4d; release run beside it
+     - complete sign-off, release run, views and the project's checks; not declared (``make check-antenna`` could not save its report)
+     - +0.821 (sign-off, fast); +0.827 slow
+     - 0
+     - +0.056 (fast), +0.161 (slow)
+     - 0
+     - 0 counted (946 Pad.fR inside pad cells); LVS clean
+     - 904,384 um2 in 65,410 cells, 39.31% of the free area; 513 spares; 78,414 locked decaps (not counted); 420 antenna diodes
+
 Records
 -------
 
@@ -176,3 +186,4 @@ Records
 * *Reproducible hand-off views* (``views_reproducible.rst``)
 * *Decaps and spare cells* (``decaps_spares.rst``)
 * *Release 1.1 development runs* (``dev_1_1.rst``)
+* *Release 1.1* (``release_1_1.rst``)

@@ -1,0 +1,415 @@
+Release 1.1
+===========
+
+Release 1.1 is to be the layout of one uninterrupted ``make signoff`` in a
+clean clone with an empty ``build/``, and of ``signoff run
+signoff/bpm_chip.toml --release`` on the layout that it finishes, at the
+release commit. The RTL is that of commit e1b7232, as for release 1.0. The base
+layers add the locked decaps and the 513 spare cells (run record *Decaps and
+spare cells*); the sign-off ECO gives antenna diodes to nets within 10% of a
+limit (run record *Release 1.1 development runs*).
+
+The first release run, ``release-1.1a`` at commit 9a95f4d, is recorded below.
+Both sign-off runs on its layout end with SIGNOFF PASS and every project check
+but one passed. ``make check-antenna`` could not write its report, so ``make
+signoff`` failed, and release 1.1 is not declared. Commit 143f9c7 fixes the
+check, and the fixed check passes on the same layout. The release run is to be
+made again at a commit that holds the fix.
+
+The run ``release-1.1a``
+------------------------
+
+A driver script outside the repository cloned the repository at commit 9a95f4d
+into a new folder, linked ``build/`` to an empty folder, and started ``make
+signoff NUM_CORES=14`` at 04:05:25. Once make's own sign-off command began on
+the finished sign-off ECO layout, the script started the release run beside it with its own output folder::
+
+    signoff run signoff/bpm_chip.toml --release -j 6 -D layout=build/bpm_chip_eco --out build/signoff/release
+
+During the stages, only six OpenROAD sessions of about a minute each ran beside
+the run: they wrote DEF files of the route, ECO and sign-off ECO databases of
+this run and of the development runs, for the comparison below. During the
+sign-off runs, a GDS comparison, a second run of ``make views``, the fixed
+antenna check and the layout picture ran beside them, in other folders. The stage end times are those of the
+stamps that ``make`` writes when a stage finishes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - minutes
+   * - synthesis
+     - 04:07
+     - 2
+   * - floorplan, scan replacement, power grid, placement
+     - 04:13
+     - 5
+   * - clock tree
+     - 04:19
+     - 6
+   * - routing (detailed route and two antenna rounds)
+     - 05:24
+     - 64
+   * - ECO (flow and shift sessions)
+     - 06:27
+     - 64
+   * - finishing (GDS, fill, seal ring)
+     - 06:36
+     - 9
+   * - sign-off ECO (three antenna rounds and its check session)
+     - 07:39
+     - 63
+   * - finishing of the ECO layout
+     - 07:50
+     - 11
+   * - sign-off of ``make signoff`` (with the kit's extra DRC rules), and the
+       release run beside it
+     - 09:34 and 08:55
+     - 104 and 65
+   * - views and the project's checks, four at a time beside the sign-off runs
+     - 09:03 (``make check-sdf``, the last)
+     - 73
+
+``make signoff`` ended at 09:33:54 with exit status 2 after 5 h 28 min of wall
+clock and 8.8 GB of peak resident memory (``/usr/bin/time -v``), because one of
+the project's checks failed (below). Its own sign-off run passed.
+
+Comparison with the development runs
+------------------------------------
+
+The stages ran on 14 threads. ``dev-11`` ran its stages on 8 (the route stage
+on 6 and 8), before the spares were joined to the supplies (commit 8196688).
+The COMPONENTS and NETS sections of DEF files written from the databases are
+equal by MD5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ``dev-11``
+     - ``release-1.1a``
+     - result
+   * - route stage (``route.odb``)
+     - 8 threads
+     - 14 threads
+     - COMPONENTS 90591ba2..., NETS 7bed81ef..., equal
+   * - flow ECO (``eco.odb``)
+     - 8 threads
+     - 14 threads
+     - COMPONENTS 72e13ad5..., NETS 2c440273..., equal
+
+Only SPECIALNETS differs: ``dev-11`` names each instance on VDD and VSS,
+since the spare gates were on neither, while ``release-1.1a`` writes ``( *
+VDD )``. The sign-off ECO made the same repairs as ``dev-12``'s:
+
+::
+
+    eco: 15 drivers of pins over a slew or capacitance limit, 15 sized up
+    eco: antenna repair round 1, 49 nets
+    eco: antenna repair round 2, 3 nets
+    eco: antenna repair round 3, 1 nets
+    eco: antenna violations within the margin (nets) 0
+    eco: pass 1, instances changed 98, nets routed again 198
+    eco: check after pass 1: 0 nets over an antenna limit of the kit's rules
+    eco: check after pass 1: 0 pins over a slew or capacitance limit, setup 0.827 ns, hold 0.056 ns
+
+Its database gives the same COMPONENTS (e93eef1d...) and NETS (6628c8c9...) as
+``dev-12``'s sign-off ECO, which ran on 8 threads. The finished GDS files of the
+flow layout and of the sign-off ECO layout equal those of ``dev-11`` and
+``dev-12`` record for record once the dates of the BGNLIB and BGNSTR records are
+read as zero (a script outside the repository compared the records; the
+development layouts had been streamed with dates). KLayout's ``LayoutDiff``
+also found the two sign-off ECO layouts equal. So the stages gave the same
+layout on 8 and on 14 threads, and ``release-1.1a`` is ``dev-12``'s layout with
+the spares joined to the supplies.
+
+Sign-off
+--------
+
+The release run, ``signoff run signoff/bpm_chip.toml --release -j 6 -D
+layout=build/bpm_chip_eco --out build/signoff/release``, ran from 07:50 to
+08:55 and ended (notes left out but those of the DRC group)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  bench        12 of 12 items passed, 71 s
+    PASS  placement    3 of 3 items passed, 173 s
+    PASS  antenna      1 of 1 items passed, 230 s
+    PASS  crossings    12 of 12 items passed, 295 s
+    PASS  coverage     5 of 5 items passed, 296 s
+    PASS  equiv        6 of 6 items passed, 442 s
+    PASS  parasitics   3 of 3 items passed, 508 s
+    PASS  electrical   28 of 28 items passed, 508 s
+    PASS  slack        63 of 63 items passed, 513 s
+    PASS  corners      15 of 15 items passed, 515 s
+    PASS  grid         11 of 11 items passed, 1306 s
+    PASS  exceptions   3 of 3 items passed, 1414 s
+    PASS  constrained  26 of 26 items passed, 1415 s
+    PASS  clocks       21 of 21 items passed, 1417 s
+    PASS  sdc          30 of 30 items passed, 1419 s
+    PASS  macros       11 of 11 items passed, 1424 s
+    PASS  gatesim      16 of 16 items passed, 1502 s
+    PASS  power        4 of 4 items passed, 1518 s
+    PASS  routing      6 of 6 items passed, 2613 s
+    PASS  ir           2 of 2 items passed, 3306 s
+    PASS  mutants      2 of 2 items passed, 3360 s
+    PASS  rtl          6 of 6 items passed, 3369 s
+    PASS  drc          3 of 3 items passed, 3562 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: not counted: 946 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    PASS  lvs          25 of 25 items passed, 3884 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The grid and ir groups, which failed on ``dev-12`` for the 918 spare supply
+pins on no net, pass. The sign-off run of ``make signoff`` (``signoff run
+signoff/bpm_chip.toml -j 14 -D layout=build/bpm_chip_eco``), which also runs
+the kit's extra DRC rules, ended::
+
+    PASS  routing      6 of 6 items passed, 2415 s
+    PASS  lvs          25 of 25 items passed, 3078 s
+    PASS  drc          3 of 3 items passed, 6209 s
+            note: not counted: 946 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed there as well, with the same figures. The record
+group compares the figures of ``runs/signoff.csv``, renewed from ``dev-12``'s
+layout at commit d774cdb, and passed in both runs.
+
+.. image:: release_1_1a_layout.png
+
+The layout picture (``make layout-picture``, run in a second clone of
+9a95f4d on the finished database) shows the same floorplan as release 1.0.
+
+Figures
+-------
+
+Sign-off figures of the release run against release 1.0 (its release run), with
+the change in each margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-1``
+     - ``release-1.1a``
+     - change
+   * - setup, func and mbist, slow / typical / fast (ns)
+     - +0.652 / +0.958 / +0.800
+     - +0.827 / +0.980 / +0.821
+     - +0.175 / +0.022 / +0.021
+   * - setup, shift, slow (ns)
+     - +2.986
+     - +2.970
+     - -0.016
+   * - hold, every mode, slow / typical / fast (ns)
+     - +0.182 / +0.103 / +0.053
+     - +0.161 / +0.095 / +0.056
+     - -0.021 / -0.008 / +0.003
+   * - slew, capacitance and fanout misses
+     - 0
+     - 0 (28 of 28 electrical items)
+     - none
+   * - standard-cell area (um2), placed cells
+     - 896,471, 64,777
+     - 904,384, 65,410
+     - +7,913 um2 (+0.9%)
+   * - utilization of the 2,300,838 um2 free area (limit 54%)
+     - 38.96%
+     - 39.31%
+     - margin 14.69 points, from 15.04; the 78,414 decaps (995,921 um2) are
+       physical cells and are counted neither in the area nor in the cells
+   * - die
+     - 2,735 x 2,900 um
+     - 2,735 x 2,900 um
+     - unchanged
+   * - signal wire (um)
+     - 3,415,372
+     - 3,422,651
+     - +0.2%
+   * - power, sustained workload at typical (mW)
+     - 92.35
+     - 92.84
+     - +0.5%
+   * - static IR drop at 1 x, sign-off, worst rail
+     - 0.455%
+     - 0.565% (VDD; VSS 0.420%)
+     - +0.11 points, limit 1.6%
+   * - DRC, LVS
+     - clean, clean
+     - clean, clean
+     - none
+
+The project's figures at 1.25 times the peak (``make check-ir``, below) moved as
+well: static drop from 0.568% to 0.706% on VDD and from 0.554% to 0.527% on VSS
+(limit 2%), and current density from 76.9% to 86.2% of the allowance. The
+current-density figures are not judged alike: since commit f65d81f the check
+judges links inside cell pins at the rail's width, and under the former rule
+``dev-12`` read 216.5% (run record *Release 1.1 development runs*). The
+worst VDD instance moved from ``_54071_`` at (1075.7, 1658.9) um to the clock
+buffer ``clkbuf_7_21_0_clk_adc_core_regs`` at (1077.1, 1108.0) um. Power rose
+by 0.5%, so most of the rise in VDD drop comes from where the current is drawn
+on the grid, which the spare clusters and the tree built for them changed; this
+was not analysed further.
+
+Register clock skew and insertion by branch (``make check-skew``, func mode;
+mbist reads the same, shift adds the SPI branch on ``clk_adc``), in ns, with the
+spare flops as their own branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - slow: min / mean / max
+     - typical: min / mean / max
+     - fast: min / mean / max
+   * - register tree from ``u_pad_clk_adc``
+     - 5,024
+     - 3.192 / 3.460 / 3.882
+     - 2.007 / 2.171 / 2.431
+     - 1.358 / 1.463 / 1.637
+   * - through the ``u_mask`` clock gates
+     - 512
+     - 3.387 / 3.469 / 3.503
+     - 2.140 / 2.193 / 2.214
+     - 1.447 / 1.484 / 1.498
+   * - spare flops
+     - 54
+     - 3.214 / 3.442 / 3.783
+     - 2.019 / 2.160 / 2.376
+     - 1.363 / 1.456 / 1.606
+   * - SRAM clock pins
+     - 30
+     - 2.871 / 2.995 / 3.113
+     - 1.799 / 1.880 / 1.954
+     - 1.210 / 1.268 / 1.318
+   * - ``sclk`` through the SPI clock multiplexer
+     - 136
+     - 2.091 / 2.098 / 2.103
+     - 1.317 / 1.324 / 1.330
+     - 0.882 / 0.890 / 0.896
+   * - ``clk_out`` at its pad
+     - 1
+     - 6.006
+     - 3.758
+     - 2.535
+
+The register skew of ``clk_adc`` (5,536 registers in func, SRAM pins left out)
+is 0.690 ns at slow, 0.424 typical and 0.279 fast, against 0.780, 0.477 and
+0.315 on release 1.0. The spare flops arrive inside the registers' spread at
+every corner, and the SRAM clock pins lead the register mean by 0.466 ns at
+slow (0.467 on release 1.0).
+
+The project's checks
+--------------------
+
+The project's checks ran four at a time beside the two sign-off runs, each in
+its own make with its log in ``build/signoff_logs``, on the layout of the
+sign-off ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``release-1.1a``
+   * - ``make check-floorplan``
+     - passed
+   * - ``make check-tm2``, ``make check-xprop``
+     - passed
+   * - ``make check-mbist-gates``
+     - passed on the final netlist, with the injected read fault reported
+       as ``8001012c`` for its macro
+   * - ``make check-skew``
+     - passed, figures above
+   * - ``make check-scan``
+     - passed: four chains of 1,405, 1,405, 1,404 and 1,404 flops flushed with
+       zeros, ones and two random patterns, 0 bits wrong; capture with the 151
+       SRAM read-data registers masked
+   * - ``make decap-report``
+     - 78,414 locked ``sg13g2_decap_8``, 995,921 um2, 72.1% of the free sites
+       (clock 45.2%, SRAM edges 72.4%, middle logic 56.0%, the rest 90.2%), at
+       most 3.76 nF, 62.0 uW of leakage at typical; first droop estimated at
+       188 mV (15.6%) from the decaps alone, 177 mV with the idle logic
+   * - ``make check-ir``
+     - passed: at 1.25 times the workload (74.62 mW on the core grid), 0.706%
+       of static drop on VDD and 0.527% on VSS; current density 86.2% of the
+       allowance at worst, a VSS Metal1 strap segment at (362.4, 1587.6) um;
+       mbist 0.679% and 0.481%. The spare gates are on the grid, so their
+       current is counted
+   * - ``make check-sdf``
+     - passed at slow and fast: 0 annotation errors or warnings, 0 failed
+       bench checks (annotation and run 2,497 s at slow, 2,456 s at fast)
+   * - ``make check-antenna``
+     - **failed to run**: KLayout stopped at the end of the deck, after 38:47
+       (min:s), with ``Unable to open file:
+       .../bpm_chip_eco/final//build/checks/antenna/antenna.lyrdb``
+
+The antenna check passes KLayout a report path relative to the working
+folder, and KLayout takes a relative report path from the folder of the
+layout. The development runs had named the work folder in full, so none of them
+met it. ``make check-antenna-bad`` with the default work folder failed the same
+way: it failed, as it must, but on the missing report rather than on the
+markers that it looks for. Commit 143f9c7 gives KLayout every path in full;
+``make check-antenna-bad`` with the default folder then passes, and the fixed
+tool, run by hand in the release clone with the arguments that ``make`` gives
+it, on the same GDS:
+
+::
+
+    python3 tools/check_antenna.py --gds build/bpm_chip_eco/final/bpm_chip.gds --top bpm_chip --threads 3 \
+      --work build/checks/antenna_fixed --report build/checks/antenna_fixed/report.txt
+    check-antenna: klayout finished in 39:54 (min:s), peak memory 3.7 GB
+    check-antenna: Ant.b_Metal1 0 markers
+    ...
+    check-antenna: Ant.i 0 markers
+    check-antenna: PASS
+
+Every rule of the strict deck (Ant.a to Ant.i, on each layer) reported 0
+markers. It ran beside the sign-off run's DRC, from 09:18 to 09:57.
+
+Hand-off views
+--------------
+
+``make signoff`` wrote the 14 hand-off views from the sign-off ECO layout,
+with a manifest that records no machine path. Its lines are in
+``runs/release_1_1a_views.txt``. ``make views`` was then run a second time in
+another clone of commit 9a95f4d with an empty ``build/``, from the same
+finished layout (``VIEWS_SOURCE`` naming it), on 4 threads as before. Every
+view and the manifest equal the first byte for byte, the three SPEF and the
+three Liberty files included.
+
+That second run rebuilt the views from one layout; it did not rebuild the
+layout. The GDS, which the finishing stage writes and the views copy,
+equals ``dev-12``'s GDS with the dates read as zero (above), so its stable sum
+(``ad091481...``) is reproduced by a separate build of the stages. The next
+release run rebuilds everything from an empty ``build/`` and is to be compared
+with this manifest.
+
+What was not run
+----------------
+
+* Release 1.1 is not declared: ``make signoff`` at 9a95f4d did not end in a
+  pass, because ``make check-antenna`` could not run. Both sign-off runs
+  passed, and every other project check passed on the same layout.
+* The fixed antenna check ran by hand on this layout, not inside ``make
+  signoff``.
+* The cause of the rise in static drop from release 1.0 (VDD 0.455% to 0.565%
+  at 1 x in sign-off, 0.568% to 0.706% at 1.25 x in ``make check-ir``) was not
+  analysed beyond naming the new worst instance. The figures are 35% of their
+  limits (1.6% in sign-off, 2% at 1.25 x).
+* No dynamic drop analysis was run; no tool for it is on this machine.
+* The release run leaves out the kit's extra DRC rules at this size; the run of
+  ``make signoff`` runs them.

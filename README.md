@@ -26,43 +26,43 @@ Release 1.1 is a new base-layer revision of the same RTL and is not yet
 released. It adds locked decoupling cells in the free row sites, 513 spare
 cells for a metal-only change, an antenna check on the finished GDS, a
 delay-annotated simulation of the final netlist, and hand-off views that
-rebuild to the same bytes. Its release run, one uninterrupted `make signoff`
-from an empty `build/` at the release commit followed by `signoff run
-signoff/bpm_chip.toml --release`, has not been made, so release 1.1 has no
-sign-off verdict.
+rebuild to the same bytes.
 
-The last development run, `dev-12`, is the sign-off ECO of `dev-11`'s flow
-layout (stages at f2304bc, 79b3ac9 and 72e4b75) with the 10% antenna margin of
-commit ca87c65, run with the same procedures written inline. Its complete
-sign-off run passed every check but two: grid and ir, because the spare gates'
-supply pins were on no net in the database (918 pins). Commit 8196688 joins
-them at placement and makes the stages stop on any such pin; placement and
-route stages run with it gave the same cells and wires as `dev-11`. No full
-run of the flow has been made since that commit, so the release run will be
-the first. The figures in `runs/signoff.csv` were renewed from `dev-12`'s
-layout at d774cdb. Figures of
-`dev-12` below come from its complete sign-off run (`signoff run -j 6 -D
-layout=build/bpm_chip_eco`, scripts as of ca87c65) and the project's checks
-on the same layout (tools as of f65d81f; run record *Release 1.1 development
-runs*), except where the row says otherwise.
+Its first release run, `release-1.1a`, was one uninterrupted `make signoff
+NUM_CORES=14` from an empty `build/` in a clean clone of commit 9a95f4d
+(5 h 28 min), with `signoff run signoff/bpm_chip.toml --release`
+beside make's own sign-off run on the finished layout. Both sign-off runs end
+with **SIGNOFF PASS** (30 passed), and every project check but one passed on
+that layout. `make check-antenna` could not run: KLayout takes a relative
+report path from the GDS's folder, and stopped when it could not save its
+report. So `make signoff` failed, and release 1.1 is not declared. Commit
+143f9c7 fixes the check, and the fixed check on the same GDS is in the run
+record *Release 1.1*. The release run is to be made again at a commit that
+holds the fix; its stages are expected to give the same layout, since
+`release-1.1a` on 14 threads gave the cells and wires of the development runs
+on 8.
 
-| target | specification | release 1.0 (`release-1`) | release 1.1 development (`dev-12`) |
+The figures in the release 1.1 column below are those of `release-1.1a` at
+9a95f4d (run record *Release 1.1*). They are not a release's figures until
+the release run passes.
+
+| target | specification | release 1.0 (`release-1`) | release 1.1, first release run (`release-1.1a`, not declared) |
 |---|---|---|---|
 | setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.827 ns in func and mbist (+0.980 typical, +0.821 fast); shift +2.970 ns, sign-off (+0.175 at slow from release 1.0) |
 | hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.056 ns at fast, +0.095 typical, +0.161 slow, sign-off (+0.003 at fast) |
 | slew, capacitance and fanout | Liberty and SDC limits | none over at any corner, sign-off | none over at any corner, sign-off's electrical check (28 of 28) |
-| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.31% (904,384 um2 of standard cells, sign-off's placement check, over the 2,300,838 um2 free area), 37.0% at placement; decaps are physical cells and are not counted |
+| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.31% (904,384 um2 of standard cells, sign-off's placement check, over the 2,300,838 um2 free area); the decaps are physical cells and count neither in the utilization nor in the cell count |
 | die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
-| supply pins on the grid | every cell | pass, sign-off's grid check | fails: 918 pins of the spare gates and tie cells on no net; passes on a copy of the database with them joined (a probe, not the flow); fixed at placement in 8196688, not yet run |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.706% on VDD, 0.527% on VSS (`make check-ir`, the spares' leakage left out); sign-off's ir check could not count the spares' current on the flow's database, and on the probe copy passes with 0.565% and 0.420% (its limit 1.6%) |
-| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | 86.2% of that allowance at worst, a VSS Metal1 rail (`make check-ir` as of f65d81f, which judges links inside cell pins at the rail's width; 216.5% under the former minimum-width rule) |
-| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.690 ns at slow (3.192 to 3.882 ns), 0.424 typical, 0.279 fast; the 54 spare flops arrive at 3.214 to 3.783 ns at slow (`make check-skew`) |
-| decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical (`make decap-report`) |
+| supply pins on the grid | every cell | pass, sign-off's grid check | pass, sign-off's grid check (the spares joined at placement) |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.706% on VDD, 0.527% on VSS (`make check-ir`); sign-off's ir check passes with 0.565% and 0.420% at 1 x (its limit 1.6%). The rise on VDD was not analysed |
+| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | 86.2% of that allowance at worst, a VSS Metal1 strap segment (`make check-ir` as of f65d81f, which judges links inside cell pins at the rail's width; `dev-12` read 216.5% under the former minimum-width rule) |
+| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.690 ns at slow (3.192 to 3.882 ns), 0.424 typical, 0.279 fast; the 54 spare flops arrive at 3.214 to 3.783 ns at slow (`make check-skew`; insertion of every branch in the run record) |
+| decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical; first droop estimated at 188 mV from the decaps alone (`make decap-report`) |
 | spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
-| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 0 markers (`make check-antenna`); `dev-11` had 8 on one net |
+| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | `make check-antenna` could not run in `make signoff` (fixed in 143f9c7); the fixed check on the same GDS: 0 markers |
 | delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`) |
 | structure and equivalence with the spares | pass | pass, sign-off | pass, sign-off |
-| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: the kit's rules with its extra rules, no marker (97 min); LVS 25 of 25 items (54 min) |
+| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: the kit's rules with its extra rules in the sign-off run of `make signoff` (104 min), without them in the release run; LVS 25 of 25 items, sign-off |
 | power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.84 mW, sign-off's power check |
 | throughput | one bucket a cycle | 100% | same RTL |
 | size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | same netlist |
@@ -86,21 +86,22 @@ stages' supply-pin check (`make supply-pins-bad`).
 
 Open or not run:
 
-- Release 1.1 has no release run and no sign-off verdict. The flow with the
-  supply-pin fix (8196688) and on `NUM_CORES` threads (934733c) has not run
-  from synthesis to sign-off; the release run will be its first.
-- Sign-off's grid and ir checks fail on `dev-12` (above). A route stage with
-  the fix gave the same cells and wires as `dev-11`'s; the stages after it
-  have not run with the fix.
+- Release 1.1 is not declared. Its first release run (`release-1.1a`, at
+  9a95f4d) passed both sign-off runs and every project check but `make
+  check-antenna`, which could not save its report (fixed in 143f9c7). The
+  release run, one `make signoff` from an empty `build/` and `signoff run
+  --release`, is to be made again at a commit that holds the fix, and the
+  views' manifest of that run compared with `release-1.1a`'s.
+- The static drop on VDD rose from release 1.0 (sign-off at 1 x: 0.455% to
+  0.565%; `make check-ir` at 1.25 x: 0.568% to 0.706%) for 0.5% more power.
+  The worst instance moved to a clock buffer; the cause was not analysed
+  further. Both figures are 35% of their limits.
 - `make check-ir` judges links inside cell pins at the rail's width since
   f65d81f. Before, it judged them at Metal1's minimum width, and with the
   decaps in the rows `dev-12` failed at 216.5% of the allowance; re-judged it
   passes at 86.2% (run record *Release 1.1 development runs*). The solver's
   model of cell pins and rails, which this rests on, is described in the run
   record *Power integrity at 1.25 times peak*.
-- `make signoff` now runs the project's checks four at a time. That recipe
-  has run on a copy of `dev-12`'s layout outside a full build, with nine of
-  the ten checks (all passed), not yet inside `make signoff`.
 - The sign-off ECO's antenna margin is 10% of each limit. The kit's deck and
   OpenROAD differed by 0.35% on the one net where both were read; a larger
   difference on another net would show as a marker of `make check-antenna`.
@@ -115,12 +116,15 @@ Open or not run:
 - The release run of 1.0 leaves out the kit's extra DRC rules at this size,
   which the sign-off run of its `make signoff` ran with no marker.
 - Every detailed routing pass takes about twice as long with the decaps in the
-  rows. The route stage of `dev-11` took 87 minutes against 46 for
-  `release-1`, and the sign-off ECO of `dev-12` needed three antenna rounds,
-  each a detailed routing pass.
-- The ECO stages, the finishing and the sign-off ECO have not been compared
-  at different thread counts; the stages up to routing gave identical
-  databases at 4, 6 and 8 threads.
+  rows. The route stage took 64 minutes in `release-1.1a` (14 threads) and
+  87 in `dev-11` (8 threads) against 46 for `release-1`, and the sign-off ECO
+  needs three antenna rounds, each a detailed routing pass.
+- The stages have been compared at different thread counts as follows: up
+  to placement identical databases at 4, 6 and 8 threads; the route stage,
+  the flow ECO and the sign-off ECO the same cells and wires at 8 and 14
+  threads, and the finished GDS the same records but for dates
+  (`release-1.1a` against `dev-11` and `dev-12`). Other thread counts were
+  not tried for the later stages.
 - The longer procedures of the clock tree and grid scripts were left as they are.
 - The planned size of 31,000 cells was corrected to the synthesized 51,784
   at the nearest gain width (*Chervil-BPM specification*, section Size).
