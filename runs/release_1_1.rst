@@ -259,10 +259,24 @@ current-density figures are not judged alike: since commit f65d81f the check
 judges links inside cell pins at the rail's width, and under the former rule
 ``dev-12`` read 216.5% (run record *Release 1.1 development runs*). The
 worst VDD instance moved from ``_54071_`` at (1075.7, 1658.9) um to the clock
-buffer ``clkbuf_7_21_0_clk_adc_core_regs`` at (1077.1, 1108.0) um. Power rose
-by 0.5%, so most of the rise in VDD drop comes from where the current is drawn
-on the grid, which the spare clusters and the tree built for them changed; this
-was not analysed further.
+buffer ``clkbuf_7_21_0_clk_adc_core_regs`` at (1077.1, 1108.0) um.
+
+The rise is local. The instance voltages of sign-off's VDD analysis
+(``ir/VDD.voltage.csv`` of both release runs, compared by a script outside the
+repository) give a mean drop of 4.21 mV on release 1.0 and 4.10 mV on
+``release-1.1a``, and a 99th percentile of 5.28 and 5.20 mV. Binned in 250 um
+squares, the worst drop rose by more than 1 mV in two squares only, and by
+2.0 mV in the one at (1000, 1000) um, where 12 instances read 6.78 mV. They
+sit at the west end of the Metal1 rail at y 1107.54 um, which starts at x
+1073.28 um; the rail's first via to Metal2 is at x 1139.7 um, about 63 um
+east. On release 1.0 the same instances, flops and fillers, read 4.51 mV
+there. On ``release-1.1a`` the clock tree, built with the spare flops, put the
+leaf buffer ``clkbuf_7_21_0_clk_adc_core_regs`` at that rail end, and its
+current runs 63 um along the rail to the first via. The grid's straps and vias
+in the window are the same in both layouts (a listing of the VDD special wires
+around the spot). The placer does not look at the distance to a rail's vias,
+so another run can put a strong cell at any rail end that has no via near it;
+the flow has no rule against it. The limit is still far: 0.565% against 1.6%.
 
 Register clock skew and insertion by branch (``make check-skew``, func mode;
 mbist reads the same, shift adds the SPI branch on ``clk_adc``), in ns, with the
@@ -406,10 +420,12 @@ What was not run
   passed, and every other project check passed on the same layout.
 * The fixed antenna check ran by hand on this layout, not inside ``make
   signoff``.
-* The cause of the rise in static drop from release 1.0 (VDD 0.455% to 0.565%
-  at 1 x in sign-off, 0.568% to 0.706% at 1.25 x in ``make check-ir``) was not
-  analysed beyond naming the new worst instance. The figures are 35% of their
-  limits (1.6% in sign-off, 2% at 1.25 x).
+* The rise in the worst static drop from release 1.0 (VDD 0.455% to 0.565% at
+  1 x in sign-off, 0.568% to 0.706% at 1.25 x in ``make check-ir``) comes from
+  one clock buffer at the end of a Metal1 rail 63 um from its first via
+  (above). No fix was tried: the figures are 35% of their limits (1.6% in
+  sign-off, 2% at 1.25 x), and the grid and the placement are those of the
+  release layout.
 * No dynamic drop analysis was run; no tool for it is on this machine.
 * The release run leaves out the kit's extra DRC rules at this size; the run of
   ``make signoff`` runs them.

@@ -54,7 +54,7 @@ the release run passes.
 | core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.31% (904,384 um2 of standard cells, sign-off's placement check, over the 2,300,838 um2 free area); the decaps are physical cells and count neither in the utilization nor in the cell count |
 | die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
 | supply pins on the grid | every cell | pass, sign-off's grid check | pass, sign-off's grid check (the spares joined at placement) |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.706% on VDD, 0.527% on VSS (`make check-ir`); sign-off's ir check passes with 0.565% and 0.420% at 1 x (its limit 1.6%). The rise on VDD was not analysed |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.706% on VDD, 0.527% on VSS (`make check-ir`); sign-off's ir check passes with 0.565% and 0.420% at 1 x (its limit 1.6%); the rise on VDD is one clock buffer at a rail end |
 | DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | 86.2% of that allowance at worst, a VSS Metal1 strap segment (`make check-ir` as of f65d81f, which judges links inside cell pins at the rail's width; `dev-12` read 216.5% under the former minimum-width rule) |
 | register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.690 ns at slow (3.192 to 3.882 ns), 0.424 typical, 0.279 fast; the 54 spare flops arrive at 3.214 to 3.783 ns at slow (`make check-skew`; insertion of every branch in the run record) |
 | decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical; first droop estimated at 188 mV from the decaps alone (`make decap-report`) |
@@ -92,10 +92,12 @@ Open or not run:
   release run, one `make signoff` from an empty `build/` and `signoff run
   --release`, is to be made again at a commit that holds the fix, and the
   views' manifest of that run compared with `release-1.1a`'s.
-- The static drop on VDD rose from release 1.0 (sign-off at 1 x: 0.455% to
-  0.565%; `make check-ir` at 1.25 x: 0.568% to 0.706%) for 0.5% more power.
-  The worst instance moved to a clock buffer; the cause was not analysed
-  further. Both figures are 35% of their limits.
+- The worst static drop on VDD rose from release 1.0 (sign-off at 1 x: 0.455%
+  to 0.565%; `make check-ir` at 1.25 x: 0.568% to 0.706%), while the mean drop
+  fell. The rise is one leaf clock buffer that the tree put at the west end of
+  a Metal1 rail, 63 um from the rail's first via (run record *Release 1.1*).
+  No rule in the flow keeps strong cells off rail ends far from a via; no fix
+  was tried, since both figures are 35% of their limits.
 - `make check-ir` judges links inside cell pins at the rail's width since
   f65d81f. Before, it judged them at Metal1's minimum width, and with the
   decaps in the rows `dev-12` failed at 216.5% of the allowance; re-judged it
