@@ -412,6 +412,13 @@ equals ``dev-12``'s GDS with the dates read as zero (above), so its stable sum
 release run rebuilds everything from an empty ``build/`` and is to be compared
 with this manifest.
 
+Landing check
+-------------
+
+``make ci``, through ``.ci/run`` with an empty ``HOME`` in a fresh clone of
+commit f3500d4 (the record of this run and the antenna fix), ended with ``ci: 5
+passed, 0 failed`` in about 17 minutes. It does not run ``make check-antenna``.
+
 What was not run
 ----------------
 
