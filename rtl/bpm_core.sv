@@ -170,9 +170,10 @@ module bpm_core (
     .reset(reset)
   );
 
+  // Keep the trigger synchronizer out of reset, so that it follows the pin through a reset
   bpm_sync u_trigger_sync (
     .clk(clk_adc),
-    .reset(reset),
+    .reset(1'b0),
     .d(trigger),
     .q(trigger_sync)
   );
@@ -725,6 +726,7 @@ module bpm_core (
     .y(position_y),
     .sum(position_sum),
     .bucket(position_bucket),
+    .restart(position_restart),
     .pilot(position_pilot),
     .select(pm_select),
     .threshold(pm_threshold),

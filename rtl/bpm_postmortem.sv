@@ -10,6 +10,7 @@ module bpm_postmortem (
   input  logic signed [15:0] y,
   input  logic [15:0]        sum,
   input  logic [8:0]         bucket,
+  input  logic               restart,
   input  logic               pilot,
   input  logic [8:0]         select,
   input  logic [15:0]        threshold,
@@ -30,7 +31,7 @@ module bpm_postmortem (
   input  logic [63:0]        table_rdata
 );
 
-  // Size the sums for a full turn merged with a short one after a restart
+  // Size the sums for 324 buckets at full scale
   localparam int SUM_WIDTH = 25;
   localparam int DIVIDEND_WIDTH = 24;
   localparam int QUOTIENT_WIDTH = 16;
@@ -41,8 +42,7 @@ module bpm_postmortem (
   logic                        bucket_zero;
   logic                        counts;
   logic                        selected;
-  logic                        busy;
-  logic                        turn_end;
+  logic                        divide;
   logic signed [SUM_WIDTH-1:0] sum_x;
   logic signed [SUM_WIDTH-1:0] sum_y;
   logic signed [SUM_WIDTH-1:0] add_x;
@@ -88,11 +88,11 @@ module bpm_postmortem (
   assign add_x = counts ? SUM_WIDTH'(x) : '0;
   assign add_y = counts ? SUM_WIDTH'(y) : '0;
 
-  // Merge a turn into the next while the divider is still busy with the last one
-  assign busy = step != '0 || ready;
-  assign turn_end = bucket_zero && !busy;
+  // Divide every turn that a marker out of place did not cut short. Such a bucket 0 comes
+  // 324 buckets after the last one once locked, so the divider is free by then.
+  assign divide = bucket_zero && !restart;
 
-  // Sum the turn
+  // Sum the turn, starting again at every bucket 0
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_x <= '0;
@@ -101,7 +101,7 @@ module bpm_postmortem (
       selected_x <= '0;
       selected_y <= '0;
       turn_valid <= 1'b0;
-    end else if (turn_end) begin
+    end else if (bucket_zero) begin
       sum_x <= add_x;
       sum_y <= add_y;
       count <= 9'(counts);
@@ -144,7 +144,7 @@ module bpm_postmortem (
       word_valid <= 1'b0;
       word_selected_x <= '0;
       word_selected_y <= '0;
-    end else if (turn_end) begin
+    end else if (divide) begin
       step <= STEPS;
       ready <= 1'b0;
       divisor <= count;
@@ -199,9 +199,11 @@ module bpm_postmortem (
   end
 
   // Count down the turns after a trigger, then freeze until rearmed
+  // Let trigger_seen follow the pin through reset, so that a level held across the
+  // release is no edge
   always_ff @(posedge clk) begin
     if (reset) begin
-      trigger_seen <= 1'b0;
+      trigger_seen <= trigger;
       triggered <= 1'b0;
       frozen <= 1'b0;
       countdown <= '0;
