@@ -430,6 +430,58 @@ run itself is listed in the run table when it has been made.
      - ``make check-antenna-bad`` with the default work folder; the fixed
        check on the layout of ``release-1.1a`` (run record *Release 1.1*)
 
+Post-mortem findings
+--------------------
+
+Two faults in the post-mortem path were found after release 1.0 by driving
+cases that a BPM system meets: a marker glitch, and a reset while the
+interlock's trigger line is high. Both change the RTL, so the layout is made
+again from the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A marker out of place 1 to 17 buckets after a regular bucket 0 came
+       while the divider was still busy with the turn before, so it did not
+       end the cut turn. Its buckets ran into the next turn, whose word
+       averaged both (0x00e001ba0a4db652 where the turn's own buckets give
+       0x00c901ad0a4db652), and ``last`` counted one word fewer than for a
+       cut of 18 buckets or more, which got a word of its own.
+     - serious
+     - The sums start again at every bucket 0, and a turn cut short by a
+       marker out of place is not divided and gives no word, whatever its
+       length. The other units that work by turns were read for the same
+       fault: the accumulation adds each bucket into its own table entry and
+       marks a cut accumulation invalid, and the pilot units work bucket by
+       bucket, so neither merges turns.
+     - bench run ``test=postmortem``, a turn cut after each of 1 to 18
+       buckets between full turns, words and count against the reference
+       model; it failed at every length on the RTL before the fix (run record
+       *Post-mortem corrections*)
+   * - P2
+     - A trigger that rose before ``rst_n`` fell, or while it was low, and
+       stayed high was taken as a rising edge when the reset ended, because
+       the synchronizer and the edge detector were cleared by the reset. With
+       ``PM_POST`` at its reset value the buffer froze at once, and stayed
+       frozen, with later trigger edges ignored, until ``PM_ARM`` was written.
+     - serious
+     - The trigger synchronizer is kept out of reset and the edge detector
+       loads the synchronized trigger during reset, so a level that is high
+       when the reset ends is no edge. The SPI request and answer toggles are
+       the design's other edge detectors. Both sides of each are cleared by
+       every reset and hold 0 when it ends, so they see no edge then.
+     - bench run ``test=postmortem``, the trigger held high through a reset,
+       risen before and during it, then an edge after the release; it failed
+       on the RTL before the fix; the four-state check (run record
+       *Post-mortem corrections*)
+
 Layout results
 --------------
 

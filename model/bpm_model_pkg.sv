@@ -775,6 +775,11 @@ package bpm_model_pkg;
       return read_turn[lane][bucket][index] == turn && read_known[lane][bucket][index];
     endfunction
 
+    // A turn that a marker out of place cut short, which gets no post-mortem word
+    function bit turn_cut(int turn);
+      return turn_stored(turn) && !hist_complete[turn % HISTORY_TURNS] && hist_count[turn % HISTORY_TURNS] < BUCKETS;
+    endfunction
+
     function bit pm_word(int turn, output bit [63:0] word);
       word = hist_pm[turn % HISTORY_TURNS];
       return turn_stored(turn) && hist_pm_known[turn % HISTORY_TURNS] && hist_stable[turn % HISTORY_TURNS];

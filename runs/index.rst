@@ -186,4 +186,5 @@ Records
 * *Reproducible hand-off views* (``views_reproducible.rst``)
 * *Decaps and spare cells* (``decaps_spares.rst``)
 * *Release 1.1 development runs* (``dev_1_1.rst``)
+* *Post-mortem corrections* (``postmortem_corrections.rst``)
 * *Release 1.1* (``release_1_1.rst``)

@@ -2046,9 +2046,126 @@ module bpm_tb;
       expected_last = (last_entry + 1 + trigger_turn - 1 - rearm_turn) & (PM_ENTRIES - 1);
       expect_register(REG_PM_STATUS, (3 << 16) | expected_last, 32'hFFFFFFFF, "PM_STATUS after a trigger with PM_POST of 0");
       check_pm(expected_last, trigger_turn - 1, 3);
+
+      // Markers out of place 1 to 18 buckets into a turn, with beam in every bucket of every turn and the mask clear, so
+      // that the buckets of each cut turn count in the fill average
+      note("post-mortem words around turns cut short after 1 to 18 buckets");
+      scene = SCENE_FILL;
+      set_pilots(0, -1);
+      spi_write(REG_PILOT_MASK, 0);
+      spi_write(REG_PM_ARM, 0);
+      wait_turns(2);
+      for (int length = 1; length <= 18; length++) pm_cut_turn(length);
+
+      // Trigger held high while the reset ends
+      note("trigger risen before rst_n falls and held through the reset");
+      trigger_through_reset(0);
+      note("trigger risen while rst_n is low and held through the reset");
+      trigger_through_reset(1);
       if (pm_empty_averages == 0 || pm_zero_selected == 0)
         fail($sformatf("bench coverage: %0d words with no bucket in the average, %0d with S of 0 in the selected bucket",
                        pm_empty_averages, pm_zero_selected));
+    endtask
+
+    // A turn cut short after length buckets by a marker out of place, between full turns: no word for it, and the words
+    // of the full turns on either side, each over its own buckets. PM_STATUS is sampled late in the turn of each read,
+    // when the word of the turn before has been written.
+    task pm_cut_turn(input int length);
+      bit [31:0] value;
+      bit [63:0] word;
+      bit [63:0] expected;
+      longint marker_cycle;
+      int first_entry;
+      int last_entry;
+      int first_turn;
+      int last_turn;
+      int words;
+      int cut;
+      int entry;
+      int turn;
+      note($sformatf("turn cut after %0d buckets", length));
+      wait_bucket(100);
+      first_turn = tracker.turn;
+      spi_read(REG_PM_STATUS, value);
+      first_entry = int'(value[10:0]);
+      enter_short_turn(length, marker_cycle);
+      wait_turns(1);
+      wait_bucket(100);
+      last_turn = tracker.turn - 1;
+      spi_read(REG_PM_STATUS, value);
+      last_entry = int'(value[10:0]);
+      model_sync();
+
+      // Turns first_turn - 1 .. last_turn - 1 were written between the two samples
+      words = 0;
+      cut = 0;
+      for (turn = first_turn; turn <= last_turn; turn++) begin
+        if (model.turn_cut(turn)) cut++;
+        else words++;
+      end
+      if (cut != 1 || !model.turn_cut(last_turn - 1)) begin
+        fail($sformatf("bench timing: turns %0d to %0d hold %0d cut turns, meant one cut after %0d buckets just before turn %0d",
+                       first_turn, last_turn, cut, length, last_turn));
+        return;
+      end
+      if (((last_entry - first_entry) & (PM_ENTRIES - 1)) != words)
+        fail($sformatf("turn cut after %0d buckets: %0d post-mortem words over turns %0d to %0d, expected %0d",
+                       length, (last_entry - first_entry) & (PM_ENTRIES - 1), first_turn, last_turn, words));
+
+      // The newest entry holds the turn after the cut one, the entry before it the turn before
+      for (int index = 0; index < 2; index++) begin
+        entry = (last_entry - index) & (PM_ENTRIES - 1);
+        turn = index == 0 ? last_turn : last_turn - 2;
+        pm_read(entry, word);
+        if (!model.pm_word(turn, expected))
+          fail($sformatf("model has no post-mortem word for turn %0d", turn));
+        else if (word != expected)
+          fail($sformatf("turn cut after %0d buckets: post-mortem entry %0d is 0x%016h, expected 0x%016h for turn %0d",
+                         length, entry, word, expected, turn));
+      end
+    endtask
+
+    // Trigger high when the reset ends, risen before rst_n falls or while it is low: no edge, so the buffer is not
+    // frozen and takes a word every turn until a rising edge after the release
+    task trigger_through_reset(input bit during);
+      bit [31:0] value;
+      int turn;
+      trigger = 0;
+      wait_phase(60, 200);
+      #(period_ns * 0.21);
+      if (!during) begin
+        trigger = 1;
+        wait_cycles(2);
+        reset_pulse(12);
+      end else begin
+        fork
+          reset_pulse(12);
+          begin
+            wait_cycles(5);
+            trigger = 1;
+          end
+        join
+      end
+      expect_register(REG_PM_STATUS, 'h7FF, 32'hFFFFFFFF, "PM_STATUS after a reset with the trigger high");
+      wait_locked();
+      spi_write(REG_PM_SELECT, select_bucket);
+      spi_write(REG_CTRL, 1 << CTRL_PM);
+      wait_turns(8);
+      wait_bucket(100);
+      turn = tracker.turn;
+      spi_read(REG_PM_STATUS, value);
+      if (value[17:16] != 2'b00 || value[10:0] == 11'h7FF || value[10:0] > 11'd8)
+        fail($sformatf("PM_STATUS is 0x%08h eight turns after the lock with the trigger still high, expected not frozen and 1 to 9 words",
+                       value));
+      else
+        check_pm(int'(value[10:0]), turn - 1, 1);
+
+      // A rising edge after the release arms the countdown, here of 0 turns
+      trigger = 0;
+      wait_cycles(8);
+      pulse_trigger(turn);
+      wait_cycles(8);
+      expect_register(REG_PM_STATUS, 3 << 16, 32'h30000, "PM_STATUS after a trigger edge that follows the reset");
     endtask
 
     // Run: pilot mean and LMS gain
