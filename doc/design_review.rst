@@ -310,7 +310,8 @@ Release 1.1 findings
 --------------------
 
 Release 1.0 was read again as a block that a chip team would take over. These
-findings, and the plan's R13 to R16, shaped release 1.1 on the same frozen RTL.
+findings, and the plan's R13 to R16, shaped release 1.1, which also carries
+the post-mortem corrections P1 and P2 below.
 The run ``dev-11`` is a development pass of the release 1.1 flow; the release
 run itself is listed in the run table when it has been made.
 

@@ -821,9 +821,11 @@ cells).
 RTL freeze
 ----------
 
-The RTL is frozen at commit e1b7232, after the first full layout pass called
-for no change to it. A later change of the RTL needs a reason from a report, a
-review or a failing test, given in its commit message and in the run records.
+The RTL is frozen at commit 0aa8e2b. It differs from the first freeze
+(e1b7232) only in the post-mortem unit and its trigger synchronizer (run record
+*Post-mortem corrections*). A later change of the RTL needs a reason from a
+report, a review or a failing test, given in its commit message and in the run
+records.
 
 The first full pass showed that the 16 mA three-state pad on ``spi_miso``
 has delay tables that end at 10 pF at the pad, below a 10 pF board load plus

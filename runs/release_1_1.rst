@@ -4,17 +4,19 @@ Release 1.1
 Release 1.1 is to be the layout of one uninterrupted ``make signoff`` in a
 clean clone with an empty ``build/``, and of ``signoff run
 signoff/bpm_chip.toml --release`` on the layout that it finishes, at the
-release commit. The RTL is that of commit e1b7232, as for release 1.0. The base
-layers add the locked decaps and the 513 spare cells (run record *Decaps and
+release commit. The RTL is that of commit 0aa8e2b, release 1.0's RTL (e1b7232)
+with the post-mortem corrections (run record *Post-mortem corrections*). The
+base layers add the locked decaps and the 513 spare cells (run record *Decaps and
 spare cells*); the sign-off ECO gives antenna diodes to nets within 10% of a
 limit (run record *Release 1.1 development runs*).
 
 The first release run, ``release-1.1a`` at commit 9a95f4d, is recorded below.
-Both sign-off runs on its layout end with SIGNOFF PASS and every project check
-but one passed. ``make check-antenna`` could not write its report, so ``make
-signoff`` failed, and release 1.1 is not declared. Commit 143f9c7 fixes the
-check, and the fixed check passes on the same layout. The release run is to be
-made again at a commit that holds the fix.
+It was made on the RTL of release 1.0. Both sign-off runs on its layout end
+with SIGNOFF PASS and every project check but one passed. ``make
+check-antenna`` could not write its report, so ``make signoff`` failed, and
+release 1.1 was not declared. Commit 143f9c7 fixes the check, and the fixed
+check passes on the same layout. The second release run, ``release-1.1b`` at
+commit a7e4198, holds that fix and the post-mortem corrections.
 
 The run ``release-1.1a``
 ------------------------
