@@ -22,29 +22,34 @@ check out the tag into a clean folder beside an empty `build/` and run
 (run record *Release 1.0*). That make signoff runs the project's checks one
 after the other and has no antenna or delay-annotated check.
 
-Release 1.1 is a new base-layer revision of the same RTL and is not yet
-released. It adds locked decoupling cells in the free row sites, 513 spare
-cells for a metal-only change, an antenna check on the finished GDS, a
-delay-annotated simulation of the final netlist, and hand-off views that
-rebuild to the same bytes.
+Release 1.0 has two faults in its post-mortem unit that release 1.1
+corrects: a marker out of place 1 to 17 buckets into a turn merged the cut
+turn into the next turn's word, and a trigger held high through a reset froze
+the buffer when the reset ended (findings P1 and P2 of the *Chervil-BPM design
+review*, run record *Post-mortem corrections*). The RTL freeze moved from
+e1b7232 to 0aa8e2b for them.
+
+Release 1.1 is not yet released. Besides the post-mortem corrections it adds
+locked decoupling cells in the free row sites, 513 spare cells for a
+metal-only change, an antenna check on the finished GDS, a delay-annotated
+simulation of the final netlist, and hand-off views that rebuild to the same
+bytes.
 
 Its first release run, `release-1.1a`, was one uninterrupted `make signoff
-NUM_CORES=14` from an empty `build/` in a clean clone of commit 9a95f4d
-(5 h 28 min), with `signoff run signoff/bpm_chip.toml --release`
-beside make's own sign-off run on the finished layout. Both sign-off runs end
-with **SIGNOFF PASS** (30 passed), and every project check but one passed on
-that layout. `make check-antenna` could not run: KLayout takes a relative
-report path from the GDS's folder, and stopped when it could not save its
-report. So `make signoff` failed, and release 1.1 is not declared. Commit
-143f9c7 fixes the check, and the fixed check on the same GDS is in the run
-record *Release 1.1*. The release run is to be made again at a commit that
-holds the fix; its stages are expected to give the same layout, since
-`release-1.1a` on 14 threads gave the cells and wires of the development runs
-on 8.
+NUM_CORES=14` from an empty `build/` in a clean clone of commit 9a95f4d, on
+release 1.0's RTL. Both its sign-off runs end with **SIGNOFF PASS** (30
+passed), and every project check but `make check-antenna` passed; that check
+could not save its report (fixed in 143f9c7), so `make signoff` failed. The
+second release run, `release-1.1b`, is one `make signoff NUM_CORES=14` from
+an empty `build/` at commit a7e4198, which holds the antenna-check fix, the
+post-mortem corrections and their tests. It is under way, and until it
+passes, no layout of the corrected RTL is signed off. The layout is made anew
+from the corrected RTL, not changed by an ECO. The flow's two timing ECOs are
+stages of `make signoff` and run on it as well, and no script or patch of an
+earlier ECO or metal change is left outside the build.
 
 The figures in the release 1.1 column below are those of `release-1.1a` at
-9a95f4d (run record *Release 1.1*). They are not a release's figures until
-the release run passes.
+9a95f4d (run record *Release 1.1*), on release 1.0's RTL.
 
 | target | specification | release 1.0 (`release-1`) | release 1.1, first release run (`release-1.1a`, not declared) |
 |---|---|---|---|
@@ -64,7 +69,7 @@ the release run passes.
 | structure and equivalence with the spares | pass | pass, sign-off | pass, sign-off |
 | DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: the kit's rules with its extra rules in the sign-off run of `make signoff` (104 min), without them in the release run; LVS 25 of 25 items, sign-off |
 | power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.84 mW, sign-off's power check |
-| throughput | one bucket a cycle | 100% | same RTL |
+| throughput | one bucket a cycle | 100% | same RTL (100% also on the corrected RTL, bench at a7e4198) |
 | size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | same netlist |
 
 Closed on `release-1`: every check of the release run (function: bench,
@@ -86,12 +91,15 @@ stages' supply-pin check (`make supply-pins-bad`).
 
 Open or not run:
 
-- Release 1.1 is not declared. Its first release run (`release-1.1a`, at
-  9a95f4d) passed both sign-off runs and every project check but `make
-  check-antenna`, which could not save its report (fixed in 143f9c7). The
-  release run, one `make signoff` from an empty `build/` and `signoff run
-  --release`, is to be made again at a commit that holds the fix, and the
-  views' manifest of that run compared with `release-1.1a`'s.
+- Release 1.1 is not declared, and no layout of the corrected RTL (0aa8e2b)
+  is signed off yet. Its release run `release-1.1b` at a7e4198, one `make
+  signoff` from an empty `build/` with `signoff run --release` beside it, is
+  under way. The first release run (`release-1.1a`, at 9a95f4d, release 1.0's
+  RTL) passed both sign-off runs and every project check but `make
+  check-antenna`, which could not save its report (fixed in 143f9c7).
+- The post-mortem corrections are checked on the RTL (bench, coverage,
+  mutants and the four-state check). Sign-off's gate-level runs, equivalence
+  and every layout check of the corrected RTL come with `release-1.1b`.
 - The worst static drop on VDD rose from release 1.0 (sign-off at 1 x: 0.455%
   to 0.565%; `make check-ir` at 1.25 x: 0.568% to 0.706%), while the mean drop
   fell. The rise is one leaf clock buffer that the tree put at the west end of
