@@ -65,8 +65,9 @@ Clocks and reset
    * - ``rst_n`` low
      - at least 8 ``clk_adc`` cycles (91 ns) with ``clk_adc`` running
    * - after ``rst_n`` rises
-     - first SPI frame 100 ns later at the earliest; first bucket taken 4
-       cycles later
+     - The first SPI frame may start 100 ns later. The first sample taken is
+       that of the third or fourth rising edge of ``clk_adc`` after ``rst_n``
+       rises.
    * - ``trigger``
      - asynchronous, acts on its rising edge after a two-flop synchronizer in
        the ``clk_adc`` domain
@@ -269,8 +270,8 @@ and section MBIST for the run time).
      - what you see
    * - 1
      - write ``MBIST_CTRL`` (0x30) = 0x00000001
-     - the test starts; ``MBIST_STATUS`` reads 0x00000001 and ``STATUS``
-       bit 7 is set while it runs
+     - the test starts, and ``MBIST_STATUS`` bit 0 and ``STATUS`` bit 7 are
+       set while it runs
    * - 2
      - read ``MBIST_STATUS`` (0x31) until bit 1 (``done``) is set
      - bits [15:8] are 0 on a good die, one bit a failing macro

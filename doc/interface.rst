@@ -348,8 +348,9 @@ While ``rst_n`` is low, no port accepts a transfer. ADC samples and SPI frames
 are ignored, ``out_valid`` is low, and ``spi_miso`` is high impedance unless
 ``spi_cs_n`` is low. ``rst_n`` must be low for at least 8
 ``clk_adc`` cycles with ``clk_adc`` running, and ``spi_cs_n`` must be high when
-it rises. The first SPI frame may start 100 ns after ``rst_n`` rises, and the
-first bucket is taken 4 cycles after it rises.
+it rises. The first SPI frame may start 100 ns after ``rst_n`` rises. The
+first sample taken is that of the third or fourth rising edge of ``clk_adc``
+after ``rst_n`` rises.
 
 A reset sets every register to its reset value, clears the pilot mask, ends
 the stream and returns the bucket counter to the unlocked state. The gain,
@@ -362,7 +363,8 @@ MBIST
 -----
 
 Write 1 to ``MBIST_CTRL`` bit 0. ``running`` is set until the test ends, then
-``done`` is set together with the fail bits and the ``MBIST_FAIL`` registers.
+``done`` is set. A macro's fail bit and ``MBIST_FAIL`` register are set when it
+fails and are final at ``done``.
 A full test takes 20,491 cycles (233 us) from the start to ``done``, a time
 set by the single-port macro. A reset during MBIST ends it at once, and the
 tables are then lost as well. Rewrite the gain tables afterwards.

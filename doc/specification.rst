@@ -257,12 +257,15 @@ S is greater than ``PM_THRESHOLD``. The average is
 of one turn. With no bucket counting, the average reads 0x8000 (-32768), which
 the clamp keeps free for that purpose.
 
-The word is written in the cycle after the last bucket of the turn leaves the
-position unit, at entry ``(last + 1) mod 2048``, where ``last`` starts at 2047
-after reset. A rising edge on ``trigger`` (after its two-flop synchronizer)
-arms a countdown of ``PM_POST`` turns (0 to 2047). After that many more words
-have been written, the buffer freezes, and nothing more is written until you
-rearm it over SPI. ``PM_STATUS`` gives ``frozen``, ``triggered`` and ``last``.
+The word is written at entry ``(last + 1) mod 2048``, where ``last`` starts at
+2047 after reset. ``last`` counts up at the 32nd rising edge of ``clk_adc``
+after the one that captures the last bucket of the turn at the pins, and the
+macro takes the word at the next edge.
+
+A rising edge on ``trigger`` (after its two-flop synchronizer) arms a countdown
+of ``PM_POST`` turns (0 to 2047). After that many more words have been
+written, the buffer freezes, and nothing more is written until you rearm it
+over SPI. ``PM_STATUS`` gives ``frozen``, ``triggered`` and ``last``.
 
 Marker errors
 ~~~~~~~~~~~~~
@@ -285,7 +288,7 @@ the next turn. The accumulator writes whose reads fall in the same window are
 held in the same way. The dropped updates still advance the LFSR of their
 lanes.
 
-A wrap of the counter with no marker sets the sticky status bit
+A wrap of the counter with no marker, once locked, sets the sticky status bit
 ``marker_missing`` and changes nothing else.
 
 Clocks, resets and modes
@@ -327,13 +330,14 @@ synchronized reset synchronously. The reset therefore never lands inside the
 setup and hold window of a register that drives an SRAM port, and the tables
 keep their contents through reset. The reset acts two to three ``clk_adc``
 cycles after ``rst_n`` falls, and the core leaves reset two to three cycles
-after it rises.
+after it rises. The first sample taken is that of the third or fourth rising
+edge of ``clk_adc`` after ``rst_n`` rises.
 
 The ``sclk`` domain has no release synchronizer. Its frame logic is cleared
 asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and leaves reset
 at the falling edge of ``spi_cs_n``. ``spi_cs_n`` must be high when ``rst_n``
-rises, and a frame open at that time is ignored. The toggles of the SPI
-handshake are cleared by ``rst_n`` alone.
+rises. If it is low, the rising edges of ``sclk`` after the rise are taken as a
+new frame. The toggles of the SPI handshake are cleared by ``rst_n`` alone.
 
 The minimum length of ``rst_n`` low is 8 ``clk_adc`` cycles (91 ns), with
 ``clk_adc`` running, which clears the synchronizer, the capture registers and

@@ -179,10 +179,11 @@ fresh checkout over a kept `build/` reruns only what changed. Beside each
 stage's output, `tools/stamp.py` writes a stamp (`build/bpm_chip/place/place.inputs`,
 for example) with the SHA-256 of the stage script, of every script and
 constraint file that it sources or runs, and of the stamp of the stage before
-it, together with the OpenROAD thread count (the smaller of `NUM_CORES` and
-8, since placement and routing results depend on it) and the environment
-variables that the scripts read. A stage runs when its stamp changes or when
-its last run did not finish, and every stage after it follows. The installed
+it, together with the OpenROAD thread count and the environment variables that
+the scripts read. The thread count is `NUM_CORES` itself. It sets only the run
+time, since the stage databases came out the same at 4, 6 and 8 threads, but a
+new count reruns every physical stage. A stage runs when its stamp changes or
+when its last run did not finish, and every stage after it follows. The installed
 tools and the kit are not stamped, so after you update them you must delete
 every `.built` file under `build/`. `make -n` and `make -q` run the stamp
 step, so they list exactly the stages that would run. `make stamp-bad` shows
