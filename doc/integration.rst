@@ -70,7 +70,9 @@ Clocks and reset
        rises.
    * - ``trigger``
      - asynchronous, acts on its rising edge after a two-flop synchronizer in
-       the ``clk_adc`` domain
+       the ``clk_adc`` domain. High for at least 23 ns and low for at least
+       23 ns (two ``clk_adc`` periods), because the pin is sampled only on
+       rising ``clk_adc`` edges and a pulse between two edges is missed.
 
 At power-up, hold ``rst_n`` low until the supplies are stable and
 ``clk_adc`` has run for at least 8 cycles, because the reset acts only through

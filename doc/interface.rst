@@ -115,16 +115,18 @@ rises. Bits go most significant first. Leave ``spi_cs_n`` high for at least
 
 A write takes effect within 6 ``clk_adc`` cycles of the 48th rising edge. A
 write frame that ends before its 48th rising edge is dropped. A read frame may
-end at any time. ``spi_miso`` is low from the start of the frame until it
-carries data. Because the read value is taken from the register in the core
-within the turnaround, ``clk_adc`` must be running and ``sclk`` must be no
-faster than 20 MHz.
+end at any time. Rising edges after the 48th of a write frame and after the
+56th of a read frame are ignored. ``spi_miso`` is low from the start of the
+frame until it carries data. Because the read value is taken from the register
+in the core within the turnaround, ``clk_adc`` must be running and ``sclk``
+must be no faster than 20 MHz.
 
 Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
-Bits not listed read 0. Reset values apply after every ``rst_n``.
+Bits not listed read 0, and write-only registers read 0. Reset values apply
+after every ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +278,15 @@ Set ``TBL_ADDR`` (and ``TBL_WDATA`` for a write), then write ``TBL_CMD``.
 the address and data as they were at its command, so you may write the next
 ``TBL_WDATA`` while it is busy. With ``TBL_CMD`` bit 1 set, the entry field of
 ``TBL_ADDR`` counts up by one after the access (wrapping at 2048), which lets
-you fill a table with two frames an entry.
+you fill a table with two frames an entry. If you write ``TBL_ADDR`` while
+``tbl_busy`` is set, the count-up of the access may apply to the value that
+you wrote (the order is free). A gain access leaves ``TBL_RDATA_HI``
+unchanged.
 
 A command written while ``tbl_busy`` is set, a write to the post-mortem
-buffer, an entry beyond the table, or any command while MBIST runs is refused.
-A refused command sets ``tbl_error`` and does nothing else.
+buffer, a table number above 4, an entry beyond the table, or any command
+while MBIST runs is refused. A refused command sets ``tbl_error`` and does
+nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +296,14 @@ A refused command sets ``tbl_error`` and does nothing else.
      - worst case, from the command taking effect
    * - gain read, entry below 324
      - port A data when the pipeline reads that bucket
-     - 330 cycles, or 661 when a marker out of place arrives while it waits
+     - 330 cycles, or 661 when a marker out of place arrives while it waits.
+       With further markers out of place, within 661 cycles of the last one.
    * - gain write, entry below 324
      - port B in the update write slot of the bucket, 7 cycles after its
-       read, and the update of that bucket is dropped for the turn
-     - 337 cycles, or 661 when a marker out of place arrives while it waits
+       read. Only the addressed table's update of that bucket is dropped for
+       the turn, and that lane's LFSR still advances.
+     - 337 cycles, or 661 when a marker out of place arrives while it waits.
+       With further markers out of place, within 661 cycles of the last one.
    * - gain read or write, entry 324 to 511
      - the next port B cycle, and an update due in that cycle is dropped for
        the turn
@@ -303,9 +312,20 @@ A refused command sets ``tbl_error`` and does nothing else.
      - the next cycle without a post-mortem write
      - 4 cycles
 
+A gain read below 324 is served at the first read of its bucket captured at
+the pins no more than 1 cycle before the 48th rising edge of its command. A
+gain write below 324 takes the write slot of the first read of its bucket
+captured no more than 7 cycles before that edge. Because the command passes a
+synchronizer, a read of the bucket captured up to 2 cycles before the edge (8
+for a write) may serve the access as well.
+
 An access that took a write slot from an update that had started reports that
 bucket in ``TBL_STATUS``, also when a marker out of place would have dropped the
 update anyway.
+
+An access that is waiting when MBIST starts still ends within its worst case.
+Its read word and ``TBL_STATUS`` are then undefined, a write is lost, and the
+count-up applies.
 
 Where requests meet
 -------------------
@@ -326,9 +346,14 @@ Where requests meet
        the old or the new word (the order is free).
    * - stream read and accumulation
      - cannot meet, because the stream runs only while accumulation pauses
-   * - ``PILOT_MASK``, coefficient or ``CTRL`` write and the pipeline
+   * - write of ``CTRL``, ``KX``, ``KY``, ``PILOT_REF``, ``LMS_STEP``,
+       ``LMS``, ``PM_SELECT``, ``PM_THRESHOLD`` or ``PILOT_MASK`` and the
+       pipeline
      - takes effect at some bucket of the turn in progress, and which bucket
-       is free
+       is free. An update under way may take each of ``PILOT_REF``,
+       ``LMS_STEP`` and ``LMS`` old or new.
+   * - trigger and post-mortem write
+     - the word may count in the countdown or not (the order is free)
    * - MBIST start and traffic
      - MBIST stops updates, accumulation, capture and the stream, refuses table
        access and loses the tables. Registers stay accessible.
@@ -354,7 +379,9 @@ after ``rst_n`` rises.
 
 A reset sets every register to its reset value, clears the pilot mask, ends
 the stream and returns the bucket counter to the unlocked state. The gain,
-accumulator and post-mortem tables keep their contents.
+accumulator and post-mortem tables keep their contents. A table write in
+flight when the reset acts is done whole or not at all, and no other word
+changes.
 
 Raising ``spi_cs_n`` resets the SPI frame logic alone. A write frame that has
 not reached its 48th rising edge is dropped, and nothing else changes.
@@ -368,6 +395,11 @@ fails and are final at ``done``.
 A full test takes 20,491 cycles (233 us) from the start to ``done``, a time
 set by the single-port macro. A reset during MBIST ends it at once, and the
 tables are then lost as well. Rewrite the gain tables afterwards.
+
+MBIST stops the post-mortem words, a word still being formed included.
+Accumulation, with ``acc_enable`` still set, and post-mortem words begin again
+by themselves with the turn that starts at the first or second bucket 0 after
+MBIST ends.
 
 Set ``inject`` to check the comparators and the report path. The chosen macro
 then fails at entry 5 in the first pass.

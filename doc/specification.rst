@@ -109,7 +109,8 @@ index every cycle. A table word holds:
    * - [31:20]
      - pilot mean m, 12-bit unsigned
    * - [19:G]
-     - zero when written by the chip, ignored when read
+     - zero when written by the chip, ignored when read. An SPI write stores
+       all 32 bits as written.
    * - [G-1:0]
      - gain g, unsigned, 1.0 is 2^(G-2)
 
@@ -194,6 +195,7 @@ Accumulation
 Three two-port tables hold per-bucket sums of X, Y (signed 32-bit) and S
 (unsigned 32-bit). An accumulation runs over N turns, where the register
 ``TURNS`` holds N - 1 and values below 15 count as 15, so N is 16 to 65,536.
+An accumulation takes N from ``TURNS`` at its first bucket 0 and keeps it.
 The sums cannot overflow at 65,536 turns.
 
 With ``acc_enable`` set and ``locked``, an accumulation starts at the next
@@ -203,8 +205,14 @@ A, added to and written through port B three cycles after the read. After N
 turns the accumulation pauses and the stream unit sends the tables. When the
 stream has ended, the next accumulation starts at the next bucket 0.
 
-Clearing ``acc_enable`` stops accumulation at the end of the current turn and
-lets a running stream finish.
+The turn that the first marker starts gives no accumulation and no post-mortem
+word, and both begin at the next bucket 0. Pilot updates run from the marker's
+bucket on.
+
+``acc_enable`` is looked at when each turn ends, so clearing and setting it
+within one turn changes nothing. Clearing it stops the accumulation at the end
+of the current turn, unless that turn is its last, and lets a running stream
+finish. The accumulation that clearing it stops is not streamed.
 
 Stream
 ~~~~~~
@@ -213,7 +221,10 @@ The stream sends one byte a cycle with ``out_valid`` high, most significant
 byte first. An 8-byte header is followed by 12 bytes a bucket, for buckets 0 to
 323 in order: the X word, the Y word, then the S word. A stream is 3,896 bytes
 and 3,896 cycles long, with ``out_valid`` high throughout and low between
-streams.
+streams. ``out_valid`` rises with the first byte at the 19th rising edge of
+``clk_adc`` after the one that captures the last bucket of the last turn at
+the pins. Every stream that starts counts in the sequence number, also one
+that MBIST cuts off.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +266,9 @@ A bucket counts toward the fill average when its mask bit is clear and its sum
 S is greater than ``PM_THRESHOLD``. The average is
 ``clamp(sign(sum) * floor(|sum| / count), -32767, 32767)`` over those buckets
 of one turn. With no bucket counting, the average reads 0x8000 (-32768), which
-the clamp keeps free for that purpose.
+the clamp keeps free for that purpose. With ``PM_SELECT`` above 323 the
+selected X and Y read 0. In the turn in which ``PM_SELECT`` changes, they are
+the old or the new bucket's, or 0.
 
 The word is written at entry ``(last + 1) mod 2048``, where ``last`` starts at
 2047 after reset. ``last`` counts up at the 32nd rising edge of ``clk_adc``
@@ -265,14 +278,18 @@ macro takes the word at the next edge.
 A rising edge on ``trigger`` (after its two-flop synchronizer) arms a countdown
 of ``PM_POST`` turns (0 to 2047). After that many more words have been
 written, the buffer freezes, and nothing more is written until you rearm it
-over SPI. ``PM_STATUS`` gives ``frozen``, ``triggered`` and ``last``.
+over SPI. The countdown takes ``PM_POST`` when the trigger arms it. A trigger
+edge while ``triggered`` is set is ignored, and a ``PM_ARM`` write also stops a
+countdown. ``PM_STATUS`` gives ``frozen``, ``triggered`` and ``last``.
 
 Marker errors
 ~~~~~~~~~~~~~
 
 A marker that arrives while the counter would not next be 0 is out of place.
 The counter then restarts at 0, the sticky status bit ``marker_error`` is set,
-and the accumulation in progress is marked invalid in its stream header.
+and the accumulation in progress is marked invalid in its stream header. An
+accumulation that starts with the bucket 0 of a restart is marked invalid as
+well.
 
 The restart re-reads buckets whose writes may still be pending. A gain-table
 word is read at one clock edge and its update is written 9 edges later (the
@@ -328,10 +345,11 @@ two-flop synchronizer whose flops have no asynchronous clear, so both edges
 of the reset are synchronized. Every ``clk_adc`` register takes that
 synchronized reset synchronously. The reset therefore never lands inside the
 setup and hold window of a register that drives an SRAM port, and the tables
-keep their contents through reset. The reset acts two to three ``clk_adc``
-cycles after ``rst_n`` falls, and the core leaves reset two to three cycles
-after it rises. The first sample taken is that of the third or fourth rising
-edge of ``clk_adc`` after ``rst_n`` rises.
+keep their contents through reset. A table write in flight when the reset acts
+is done whole or not at all, and no other word changes. The reset acts two to
+three ``clk_adc`` cycles after ``rst_n`` falls, and the core leaves reset two
+to three cycles after it rises. The first sample taken is that of the third
+or fourth rising edge of ``clk_adc`` after ``rst_n`` rises.
 
 The ``sclk`` domain has no release synchronizer. Its frame logic is cleared
 asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and leaves reset
@@ -500,9 +518,12 @@ after ``*_BIST_EN`` changes, with ``*_MEN`` and ``*_BIST_MEN`` low. The
 sequencer therefore holds both enables low on both ports of all eight macros,
 the gain lanes' reads included, for two cycles on each side of every
 ``*_BIST_EN`` edge, and only then starts the March sequence. While MBIST runs,
-accumulation, streaming, capture and table updates stop, SPI table access is
-refused, and table contents are lost. A running stream is cut off with
-``out_valid`` low.
+accumulation, streaming and table updates stop, SPI table access is refused,
+and table contents are lost. A running stream is cut off with ``out_valid``
+low. MBIST stops the post-mortem words, a word still being formed included.
+Accumulation, with ``acc_enable`` still set, and post-mortem words begin again
+by themselves with the turn that starts at the first or second bucket 0 after
+MBIST ends.
 
 For testing the comparators, ``MBIST_CTRL`` can invert bit 0 of the word written
 to entry 5 of one chosen macro in the first element of pass 1, so that the
