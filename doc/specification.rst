@@ -273,7 +273,9 @@ the old or the new bucket's, or 0.
 The word is written at entry ``(last + 1) mod 2048``, where ``last`` starts at
 2047 after reset. ``last`` counts up at the 32nd rising edge of ``clk_adc``
 after the one that captures the last bucket of the turn at the pins, and the
-macro takes the word at the next edge.
+macro takes the word at the next edge. A turn that a marker out of place cuts
+short gives no word, whatever its length. The sums start again at the bucket 0
+of the restart, and the next word covers only the turn that it starts.
 
 A rising edge on ``trigger`` (after its two-flop synchronizer) arms a countdown
 of ``PM_POST`` turns (0 to 2047). After that many more words have been
@@ -358,14 +360,19 @@ rises. If it is low, the rising edges of ``sclk`` after the rise are taken as a
 new frame. The toggles of the SPI handshake are cleared by ``rst_n`` alone.
 
 The minimum length of ``rst_n`` low is 8 ``clk_adc`` cycles (91 ns), with
-``clk_adc`` running, which clears the synchronizer, the capture registers and
-the handshake. A reset of the ``sclk`` domain alone (``spi_cs_n`` high) ends
-the frame in progress. A write whose last data bit has not been clocked is
-dropped, a read ends, and nothing else changes.
+``clk_adc`` running, which clears the reset synchronizer, the capture registers
+and the handshake. A reset of the ``sclk`` domain alone (``spi_cs_n`` high)
+ends the frame in progress. A write whose last data bit has not been clocked
+is dropped, a read ends, and nothing else changes.
 
-``trigger`` passes a two-flop synchronizer. In test mode (``test_mode`` high)
-the ``sclk`` flops take ``clk_adc`` through ``bpm_clock_mux`` and the reset
-synchronizer is bypassed.
+``trigger`` passes a two-flop synchronizer. A trigger that is high when
+``rst_n`` rises is not an edge, and only a rising edge after the rise arms the
+countdown. The synchronizer and the edge detector follow the pin through
+reset, so a pulse that rises and falls while ``rst_n`` is low is ignored as
+well.
+
+In test mode (``test_mode`` high) the ``sclk`` flops take ``clk_adc`` through
+``bpm_clock_mux`` and the reset synchronizer is bypassed.
 
 Modes
 ~~~~~
