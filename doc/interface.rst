@@ -355,8 +355,8 @@ Where requests meet
    * - trigger and post-mortem write
      - the word may count in the countdown or not (the order is free)
    * - MBIST start and traffic
-     - MBIST stops updates, accumulation, capture and the stream, refuses table
-       access and loses the tables. Registers stay accessible.
+     - MBIST stops updates, accumulation, post-mortem words and the stream,
+       refuses table access and loses the tables. Registers stay accessible.
    * - MBIST start while MBIST runs
      - ignored
 
