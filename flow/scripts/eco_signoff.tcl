@@ -54,10 +54,41 @@ proc violating_drivers {violation_report} {
   return [list $pins [dict keys $drivers]]
 }
 
+# Put a strong buffer on each output net of a driver that has no larger size, at the
+# output pin, so that the driver sees only the short wire to the buffer. The test_mode pad,
+# whose net runs unbuffered to loads on both sides of the core, can meet this once the fill
+# adds to the net's load.
+set buffer_cell sg13g2_buf_8
+set buffers_added 0
+
+proc buffer_output {name} {
+  global buffer_cell buffers_added
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set added 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$term isOutputSignal]} {
+      continue
+    }
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    incr buffers_added
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location [list $x $y] \
+      -buffer_name eco_buffer_$buffers_added -net_name eco_buffer_net_$buffers_added
+    puts "eco: $name output [[$term getMTerm] getName] buffered with $buffer_cell"
+    incr added
+  }
+  return $added
+}
+
 # Size up those drivers, because repair_design neither buffers nor always sizes on routed
-# nets
+# nets, and buffer those that have no larger size
 proc size_up {drivers} {
   set sized 0
+  set buffered 0
   foreach name $drivers {
     set master [get_property [get_cells $name] ref_name]
     set done 0
@@ -74,9 +105,12 @@ proc size_up {drivers} {
     }
     if {!$done} {
       puts "eco: $name ($master) drives a pin over its limit and has no larger size"
+      if {[buffer_output $name] > 0} {
+        incr buffered
+      }
     }
   }
-  puts "eco: [llength $drivers] drivers of pins over a slew or capacitance limit, $sized sized up"
+  puts "eco: [llength $drivers] drivers of pins over a slew or capacitance limit, $sized sized up, $buffered buffered"
 }
 
 # Legalize, drop the wires of every net on a new, resized or moved instance, route those
