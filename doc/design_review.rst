@@ -431,6 +431,20 @@ run itself is listed in the run table when it has been made.
      - ``make check-antenna-bad`` with the default work folder; the fixed
        check on the layout of ``release-1.1a`` (run record *Release 1.1*)
 
+   * - N10
+     - On the first layout of the corrected RTL the sign-off ECO found two
+       drivers over a limit on sign-off's parasitics that had no larger size:
+       the ``test_mode`` input pad (1.42 ns of slew at its ``p2c`` pin against
+       1.20), whose net runs unbuffered across the core, and a scan flop
+       already at the largest ``sg13g2_sdfrbpq``. The ECO only reported such
+       drivers and left them to sign-off's electrical check.
+     - serious
+     - The sign-off ECO puts an ``sg13g2_buf_8`` on each output net of such a
+       driver, at its output pin, and routes the new nets with its other
+       changes (commit f0097bc).
+     - run ``release-1.1b``, its sign-off ECO and sign-off's electrical check
+       (run record *Release 1.1*)
+
 Post-mortem findings
 --------------------
 
