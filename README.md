@@ -39,14 +39,22 @@ Its first release run, `release-1.1a`, was one uninterrupted `make signoff
 NUM_CORES=14` from an empty `build/` in a clean clone of commit 9a95f4d, on
 release 1.0's RTL. Both its sign-off runs end with **SIGNOFF PASS** (30
 passed), and every project check but `make check-antenna` passed; that check
-could not save its report (fixed in 143f9c7), so `make signoff` failed. The
-second release run, `release-1.1b`, is one `make signoff NUM_CORES=14` from
-an empty `build/` at commit a7e4198, which holds the antenna-check fix, the
-post-mortem corrections and their tests. It is under way, and until it
-passes, no layout of the corrected RTL is signed off. The layout is made anew
-from the corrected RTL, not changed by an ECO. The flow's two timing ECOs are
-stages of `make signoff` and run on it as well, and no script or patch of an
-earlier ECO or metal change is left outside the build.
+could not save its report (fixed in 143f9c7), so `make signoff` failed.
+
+The second release run, `release-1.1b`, started as one `make signoff
+NUM_CORES=14` from an empty `build/` at commit a7e4198, which holds the
+antenna-check fix, the post-mortem corrections and their tests. Its sign-off
+ECO found two drivers over a limit that had no larger size (finding N10 of the
+*Chervil-BPM design review*), so it was stopped there. Commit f0097bc makes
+the sign-off ECO buffer such drivers, and `make signoff` was resumed at that
+commit in the same clone, where the content stamps rerun the sign-off ECO and
+everything after it on the flow layout of `release-1.1b`. A resumed run does
+not meet the release procedure (finding N5), so release 1.1 cannot be declared
+from it. Until its sign-off passes, no layout of the corrected RTL is signed
+off. The layout is made anew from the corrected RTL, not changed by an ECO.
+The flow's two timing ECOs are stages of `make signoff` and run on it as
+well, and no script or patch of an earlier ECO or metal change is left
+outside the build.
 
 The figures in the release 1.1 column below are those of `release-1.1a` at
 9a95f4d (run record *Release 1.1*), on release 1.0's RTL.
@@ -92,11 +100,12 @@ stages' supply-pin check (`make supply-pins-bad`).
 Open or not run:
 
 - Release 1.1 is not declared, and no layout of the corrected RTL (0aa8e2b)
-  is signed off yet. Its release run `release-1.1b` at a7e4198, one `make
-  signoff` from an empty `build/` with `signoff run --release` beside it, is
-  under way. The first release run (`release-1.1a`, at 9a95f4d, release 1.0's
-  RTL) passed both sign-off runs and every project check but `make
-  check-antenna`, which could not save its report (fixed in 143f9c7).
+  is signed off yet. The run `release-1.1b` was stopped at its sign-off ECO
+  (finding N10) and resumed at f0097bc; a release needs one uninterrupted
+  `make signoff` from an empty `build/`. The first release run
+  (`release-1.1a`, at 9a95f4d, release 1.0's RTL) passed both sign-off runs
+  and every project check but `make check-antenna`, which could not save its
+  report (fixed in 143f9c7).
 - The post-mortem corrections are checked on the RTL (bench, coverage,
   mutants and the four-state check). Sign-off's gate-level runs, equivalence
   and every layout check of the corrected RTL come with `release-1.1b`.
