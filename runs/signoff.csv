@@ -7,11 +7,11 @@ bpm_chip,core_area_um2,4.31607e+06
 bpm_chip,die_area_um2,7.9315e+06
 bpm_chip,excepted_endpoints,3896
 bpm_chip,exceptions,14
-bpm_chip,hold_slack_ns,0.055503
+bpm_chip,hold_slack_ns,0.012801
 bpm_chip,max_delays_ns,11.357
 bpm_chip,period_ns,11.357
 bpm_chip,power_mw,92.8427
-bpm_chip,setup_slack_ns,0.820681
+bpm_chip,setup_slack_ns,0.608022
 bpm_chip,synth_cells,51909
 bpm_chip,timed_endpoints,43357
 bpm_chip,wire_length_um,3.42265e+06
