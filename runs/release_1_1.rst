@@ -15,8 +15,11 @@ It was made on the RTL of release 1.0. Both sign-off runs on its layout end
 with SIGNOFF PASS and every project check but one passed. ``make
 check-antenna`` could not write its report, so ``make signoff`` failed, and
 release 1.1 was not declared. Commit 143f9c7 fixes the check, and the fixed
-check passes on the same layout. The second release run, ``release-1.1b`` at
-commit a7e4198, holds that fix and the post-mortem corrections.
+check passes on the same layout. The second release run, ``release-1.1b``,
+started at commit a7e4198 with that fix and the post-mortem corrections. It
+was stopped at its sign-off ECO and resumed in the same clone after a fix to
+that stage, so it cannot declare the release either (section *The run
+release-1.1b* at the end).
 
 The run ``release-1.1a``
 ------------------------
@@ -438,3 +441,104 @@ What was not run
 * No dynamic drop analysis was run; no tool for it is on this machine.
 * The release run leaves out the kit's extra DRC rules at this size; the run of
   ``make signoff`` runs them.
+
+The run ``release-1.1b``
+------------------------
+
+A driver script outside the repository cloned the repository at commit a7e4198
+into a new folder with an empty ``build/`` and started ``make signoff
+NUM_CORES=14`` at 19:27:42. Nothing else ran on the machine during the stages
+but bench runs of two or eight threads and a ``make ci`` in another clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - minutes
+   * - synthesis
+     - 19:30
+     - 3
+   * - floorplan, scan replacement, power grid, placement
+     - 19:35
+     - 5
+   * - clock tree
+     - 19:38
+     - 3
+   * - routing (detailed route and three antenna rounds)
+     - 21:05
+     - 87
+   * - ECO (flow and shift sessions)
+     - 22:15
+     - 70
+   * - finishing (GDS, fill, seal ring)
+     - 22:26
+     - 11
+
+The route stage ended with 0 router violations, 0 antenna violations and 264
+antenna diodes, after a global route with no overflow and a setup slack of
++0.159 ns there. The flow ECO left setup at +0.626 ns and hold at +0.025 ns on
+the flow's extraction, and the shift session setup at +3.113 ns and hold at
++0.038 ns.
+
+The sign-off ECO started at 22:34 on sign-off's parasitics of the finished
+layout and reported 29 drivers of pins over a slew or capacitance limit. Two of
+them had no larger size::
+
+    u_pad_test_mode/p2c                     1.20    1.42   -0.22 (VIOLATED)
+    u_core.u_lane_a.gained[10]$_DFF_P_/Q    0.60    0.62   -0.02 (VIOLATED)
+    eco: u_pad_test_mode (sg13g2_IOPadIn) drives a pin over its limit and has no larger size
+    eco: u_core.u_lane_a.gained[10]$_DFF_P_ (sg13g2_sdfrbpq_2) drives a pin over its limit and has no larger size
+    eco: 29 drivers of pins over a slew or capacitance limit, 27 sized up
+
+The ``test_mode`` net runs from its pad on the south edge, unbuffered, to the
+SPI clock multiplexer and the reset logic in the west of the core and to the
+four scan-out multiplexers in the east. The ECO only sized drivers, so it would
+have left both pins to sign-off's electrical check. The run was stopped at
+22:46, before the ECO's first routing pass ended (finding N10 of the
+*Chervil-BPM design review*).
+
+Commit f0097bc makes the sign-off ECO put an ``sg13g2_buf_8`` on each output
+net of a driver that has no larger size, at its output pin, and route its nets
+with the other changes. On a copy of the finished layout the two buffers
+legalized 370 um above the pad, at the nearest free sites, and 31 um from the
+flop. The clone was moved to f0097bc and ``make eco-signoff NUM_CORES=14``
+resumed there at 22:46:29; the content stamps kept every stage up to the
+finished flow layout and reran the sign-off ECO, which converged in three
+passes::
+
+    eco: u_pad_test_mode output p2c buffered with sg13g2_buf_8
+    eco: u_core.u_lane_a.gained[10]$_DFF_P_ output Q buffered with sg13g2_buf_8
+    eco: 29 drivers of pins over a slew or capacitance limit, 27 sized up, 2 buffered
+    eco: pass 1, instances changed 220, nets routed again 402
+    eco: check after pass 1: 3 pins over a slew or capacitance limit, setup 0.089 ns, hold 0.053 ns
+    eco: pass 2, instances changed 20, nets routed again 39
+    eco: check after pass 2: 1 pins over a slew or capacitance limit, setup 0.089 ns, hold 0.053 ns
+    eco: pass 3, instances changed 2, nets routed again 7
+    eco: check after pass 3: 0 pins over a slew or capacitance limit, setup 0.089 ns, hold 0.053 ns
+
+The ECO's check session reads +0.089 ns of setup where sign-off reads +0.608
+ns on the same layout (below). The check session times the flow's constraints,
+which also give ``scan_en`` the ADC input budget, and sign-off the three
+modes' own. The path behind the +0.089 ns was not read.
+The finished ECO layout was ready at 00:19:45.
+
+``signoff run signoff/bpm_chip.toml --only slack --record`` on that layout
+(two minutes) gave setup +0.608 ns at slow in func and mbist, from
+``u_core.u_acc_x.a_rdata[1]`` to ``u_core.u_accum_x.table_b_wdata[31]`` (the
+accumulator's read-add-write), and a worst hold-type figure of +0.013 ns, a
+removal check in shift mode at slow from ``rst_n`` to
+``u_core.u_spi.write_data[17]``; hold proper is +0.053 ns at fast, into the
+post-mortem macro's ``A_DIN[53]``. Both lie within 2% of the period of the
+recorded figures of ``dev-12`` (+0.821 and +0.056 ns), and were written to
+``runs/signoff.csv`` (commit 5f2c87b). ``make signoff NUM_CORES=14`` was then
+resumed at 5f2c87b at 00:22:13, which ran the sign-off command, the views and
+the project's checks on the ECO layout, with the release run beside it from
+00:22:23::
+
+    signoff run signoff/bpm_chip.toml --release -j 6 -D layout=build/bpm_chip_eco --out build/signoff/release
+
+.. image:: release_1_1b_layout.png
+
+The layout picture (``make layout-picture`` on the finished ECO database) shows
+the same floorplan as release 1.0 and ``release-1.1a``.
