@@ -382,8 +382,9 @@ run itself is listed in the run table when it has been made.
        ``build/`` at the release commit.
      - the release run of 1.1. Its first try, ``release-1.1a`` at 9a95f4d,
        ran uninterrupted from an empty ``build/``; both sign-off runs passed,
-       and ``make signoff`` failed on N9. It is to be made again (run record
-       *Release 1.1*)
+       and ``make signoff`` failed on N9. The second, ``release-1.1b``, was
+       stopped at its sign-off ECO on N10 and resumed, so it cannot declare
+       the release either. It is to be made again (run record *Release 1.1*)
    * - N6
      - A clean rebuild gave other sums for the GDS, the three SPEF and the three
        Liberty views, and the manifest recorded a machine path.
@@ -442,8 +443,9 @@ run itself is listed in the run table when it has been made.
      - The sign-off ECO puts an ``sg13g2_buf_8`` on each output net of such a
        driver, at its output pin, and routes the new nets with its other
        changes (commit f0097bc).
-     - run ``release-1.1b``, its sign-off ECO and sign-off's electrical check
-       (run record *Release 1.1*)
+     - run ``release-1.1b``: the ECO buffered both drivers and ended with no
+       pin over a limit, and sign-off's electrical check passed 28 of 28 (run
+       record *Release 1.1*)
 
 Post-mortem findings
 --------------------

@@ -165,6 +165,16 @@ table.
      - 0 counted (946 Pad.fR inside pad cells); LVS clean
      - 904,384 um2 in 65,410 cells, 39.31% of the free area; 513 spares; 78,414 locked decaps (not counted); 420 antenna diodes
 
+   * - ``release-1.1b``
+     - ``make signoff NUM_CORES=14`` from an empty ``build/`` in a clean clone of a7e4198 (corrected RTL), stopped at the sign-off ECO; resumed at f0097bc (ECO buffers drivers with no larger size) and 5f2c87b (slacks recorded); release run beside it
+     - complete sign-off and the project's checks; not signed off (record fails on wire length and excepted endpoints; ``make check-ir`` fails on current density)
+     - +0.608 (func, slow)
+     - 0
+     - +0.053 (fast); +0.013 removal (shift, slow)
+     - 0
+     - 0 counted without the extra rules; LVS clean
+     - 907,537 um2 in 65,478 cells, 39.44% of the free area; 79,516 locked decaps (not counted)
+
 Records
 -------
 

@@ -542,3 +542,128 @@ the project's checks on the ECO layout, with the release run beside it from
 
 The layout picture (``make layout-picture`` on the finished ECO database) shows
 the same floorplan as release 1.0 and ``release-1.1a``.
+
+Sign-off of ``release-1.1b``
+----------------------------
+
+The release run ended at 01:32 (notes left out)::
+
+    PASS  slack        63 of 63 items passed, 967 s
+    PASS  electrical   28 of 28 items passed, 956 s
+    PASS  routing      6 of 6 items passed, 2490 s
+    PASS  gatesim      16 of 16 items passed, 2622 s
+    PASS  ir           2 of 2 items passed, 2769 s
+    PASS  mutants      2 of 2 items passed, 3062 s
+    PASS  lvs          25 of 25 items passed, 3644 s
+    FAIL  record       16 of 18 items passed
+            fail excepted_endpoints: 3880, recorded as 3896 (within 0.02)
+            fail wire_length_um: 3.5293e+06, recorded as 3.4226e+06 (within 6.85e+04)
+    SIGNOFF FAIL bpm_chip (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed, DRC (without the kit's extra rules at this size)
+among them. ``runs/signoff.csv`` had been renewed for the slacks only, and the
+new layout moved two other recorded figures: its signal wire is 3.1% longer,
+and 16 fewer endpoints are excepted. The recorded figures are to be renewed by
+a run with ``--record`` on the next release layout; until then both stand in
+``signoff/pending``. The sign-off run of ``make signoff``, which runs the
+same checks and the kit's extra DRC rules, is recorded below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-1.1a``
+     - ``release-1.1b``
+     - change
+   * - setup, func and mbist, slow / typical / fast (ns)
+     - +0.827 / +0.980 / +0.821
+     - +0.608 / +1.105 / +0.871
+     - -0.219 / +0.125 / +0.050
+   * - setup, shift, slow (ns)
+     - +2.970
+     - +3.092
+     - +0.122
+   * - hold, every mode, slow / typical / fast (ns)
+     - +0.161 / +0.095 / +0.056
+     - +0.152 / +0.087 / +0.053
+     - -0.009 / -0.008 / -0.003
+   * - worst hold-type figure (removal included)
+     - +0.056
+     - +0.013 (removal, shift, slow, ``rst_n`` to ``u_core.u_spi.write_data[17]``)
+     - -0.043
+   * - standard-cell area (um2), placed cells
+     - 904,384, 65,410
+     - 907,537, 65,478
+     - +3,153 um2 (+0.3%)
+   * - utilization of the 2,300,838 um2 free area (limit 54%)
+     - 39.31%
+     - 39.44%
+     - margin 14.56 points
+   * - signal wire (um)
+     - 3,422,651
+     - 3,529,332
+     - +3.1%
+   * - power, sustained workload at typical (mW)
+     - 92.84
+     - 92.69
+     - -0.2%
+   * - static IR drop at 1 x, sign-off, worst rail
+     - 0.565%
+     - 0.463%
+     - -0.10 points, limit 1.6%
+   * - excepted endpoints, timed endpoints
+     - 3,896, 43,357
+     - 3,880, 43,352
+     - -16, -5
+
+The project's checks of ``release-1.1b``
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-floorplan``, ``make check-tm2``, ``make check-xprop``
+     - passed; four-state: 0 unknown output samples on the final netlist
+   * - ``make check-mbist-gates``
+     - passed on the final netlist, with the injected faults reported for their
+       macros
+   * - ``make check-scan``
+     - passed: four chains of 1,405, 1,405, 1,404 and 1,404 flops, 0 bits
+       wrong
+   * - ``make check-skew``
+     - passed: register skew 0.942 ns at slow (3.206 to 4.148 ns), 0.605
+       typical, 0.410 fast, against 0.690, 0.424 and 0.279 on ``release-1.1a``
+   * - ``make decap-report``
+     - 79,516 locked decaps, 1,009,917 um2, at most 3.82 nF, 62.9 uW of
+       leakage at typical; first droop estimated at 185 mV from the decaps
+       alone
+   * - ``make check-antenna``
+     - passed, 0 markers on every rule
+   * - ``make check-sdf``
+     - passed at slow and fast
+   * - ``make check-ir``
+     - **failed**: static drop 0.575% on VDD and 0.580% on VSS at 1.25 times
+       the workload pass, but current density reads 110.3% of the allowance on
+       a VSS Metal1 segment at (2364.9, 2116.4) um (0.340 mA into the Via1 at
+       (2377.4, 2116.8)) and 101.9% on the next one; VDD reads 67.2% at worst
+
+No logic cell lies within 2250 to 2400 um by 2108 to 2125 um (a query of the
+finished database by a script outside the repository), so the segment carries
+the current of cells further along its row to its via. Which cells draw it,
+and why this row carries more than any row of ``release-1.1a``, was not found
+in this session. The row is to be mended in the layout (a via nearer the load,
+or the strong cells spread), and the check run again.
+
+What was not run or not met on ``release-1.1b``
+------------------------------------------------
+
+* The run was resumed after a stop at the sign-off ECO, so it cannot declare
+  the release (finding N5).
+* Sign-off fails its record check, and ``make check-ir`` fails on current
+  density (above); both are listed in ``signoff/pending``.
+* The views' manifest was not compared with ``release-1.1a``'s, since the
+  layout is a new one. The spare table of the views differs from
+  ``doc/spare_cells.rst`` (``release-1.1a``'s) in the places of some spares.
+* The path behind the ECO check session's +0.089 ns of setup was not read.

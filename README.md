@@ -46,39 +46,50 @@ NUM_CORES=14` from an empty `build/` at commit a7e4198, which holds the
 antenna-check fix, the post-mortem corrections and their tests. Its sign-off
 ECO found two drivers over a limit that had no larger size (finding N10 of the
 *Chervil-BPM design review*), so it was stopped there. Commit f0097bc makes
-the sign-off ECO buffer such drivers, and `make signoff` was resumed at that
-commit in the same clone, where the content stamps rerun the sign-off ECO and
-everything after it on the flow layout of `release-1.1b`. A resumed run does
-not meet the release procedure (finding N5), so release 1.1 cannot be declared
-from it. Until its sign-off passes, no layout of the corrected RTL is signed
-off. The layout is made anew from the corrected RTL, not changed by an ECO.
-The flow's two timing ECOs are stages of `make signoff` and run on it as
-well, and no script or patch of an earlier ECO or metal change is left
-outside the build.
+the sign-off ECO buffer such drivers, and `make signoff` was resumed in the
+same clone, where the content stamps kept the flow layout and reran the
+sign-off ECO and everything after it. The layout is made anew from the
+corrected RTL, not changed by an ECO. The flow's two timing ECOs are stages of
+`make signoff` and ran on it as well, and no script or patch of an earlier ECO
+or metal change is left outside the build.
 
-The figures in the release 1.1 column below are those of `release-1.1a` at
-9a95f4d (run record *Release 1.1*), on release 1.0's RTL.
+On that layout both sign-off runs, `make signoff`'s own and `signoff run
+--release`, end with **SIGNOFF FAIL**, 29 checks passed and one failed:
+record. Every check of the layout itself passes, DRC and LVS, setup and hold
+in every mode and corner, slew and capacitance, grid, IR, power, antennas and
+the gate-level runs among them. The record check fails because this new
+layout's signal wire (3,529,332 um, +3.1%) and count of excepted endpoints
+(3,880 against 3,896) moved from the figures recorded from `dev-12`, and
+`runs/signoff.csv` had been renewed for the slacks only. Of the project's
+checks every one passes but `make check-ir`, which finds 110.3% of the allowed
+current density on one VSS Metal1 segment. So no layout of the corrected RTL
+is signed off, and release 1.1 is not declared; a resumed run could not have
+declared it anyway (finding N5). Both misses stand in `signoff/pending`.
 
-| target | specification | release 1.0 (`release-1`) | release 1.1, first release run (`release-1.1a`, not declared) |
+The figures in the release 1.1 column below are those of `release-1.1b` at
+5f2c87b, on the corrected RTL (run record *Release 1.1*, where the figures of
+`release-1.1a` are given as well).
+
+| target | specification | release 1.0 (`release-1`) | release 1.1, `release-1.1b` (corrected RTL, not signed off) |
 |---|---|---|---|
-| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.827 ns in func and mbist (+0.980 typical, +0.821 fast); shift +2.970 ns, sign-off (+0.175 at slow from release 1.0) |
-| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.056 ns at fast, +0.095 typical, +0.161 slow, sign-off (+0.003 at fast) |
+| setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.608 ns in func and mbist (+1.105 typical, +0.871 fast); shift +3.092 ns, sign-off |
+| hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.053 ns at fast, +0.087 typical, +0.152 slow, sign-off; a removal check in shift at slow, `rst_n` to an SPI flop, has +0.013 ns |
 | slew, capacitance and fanout | Liberty and SDC limits | none over at any corner, sign-off | none over at any corner, sign-off's electrical check (28 of 28) |
-| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.31% (904,384 um2 of standard cells, sign-off's placement check, over the 2,300,838 um2 free area); the decaps are physical cells and count neither in the utilization nor in the cell count |
+| core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.44% (907,537 um2 of standard cells in 65,478 placed cells, sign-off's placement check, over the 2,300,838 um2 free area); the decaps count neither in the utilization nor in the cell count |
 | die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
-| supply pins on the grid | every cell | pass, sign-off's grid check | pass, sign-off's grid check (the spares joined at placement) |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.706% on VDD, 0.527% on VSS (`make check-ir`); sign-off's ir check passes with 0.565% and 0.420% at 1 x (its limit 1.6%); the rise on VDD is one clock buffer at a rail end |
-| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | 86.2% of that allowance at worst, a VSS Metal1 strap segment (`make check-ir` as of f65d81f, which judges links inside cell pins at the rail's width; `dev-12` read 216.5% under the former minimum-width rule) |
-| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.690 ns at slow (3.192 to 3.882 ns), 0.424 typical, 0.279 fast; the 54 spare flops arrive at 3.214 to 3.783 ns at slow (`make check-skew`; insertion of every branch in the run record) |
-| decoupling | not specified | none | 78,414 locked `sg13g2_decap_8`, 0.996 mm2, at most 3.76 nF, 62 uW of leakage at typical; first droop estimated at 188 mV from the decaps alone (`make decap-report`) |
+| supply pins on the grid | every cell | pass, sign-off's grid check | pass, sign-off's grid check |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.575% on VDD, 0.580% on VSS (`make check-ir`); sign-off's ir check passes with 0.463% at worst at 1 x (its limit 1.6%) |
+| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | **110.3%** of that allowance on one VSS Metal1 segment at (2364.9, 2116.4) um, **fails** (`make check-ir`); listed in `signoff/pending` |
+| register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.942 ns at slow (3.206 to 4.148 ns), 0.605 typical, 0.410 fast (`make check-skew`) |
+| decoupling | not specified | none | 79,516 locked decaps, 1.010 mm2, at most 3.82 nF, 63 uW of leakage at typical; first droop estimated at 185 mV from the decaps alone (`make decap-report`) |
 | spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
-| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | `make check-antenna` could not run in `make signoff` (fixed in 143f9c7); the fixed check on the same GDS: 0 markers |
-| delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast, 0 annotation errors (`make check-sdf`) |
+| antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 0 markers (`make check-antenna`) |
+| delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast (`make check-sdf`) |
 | structure and equivalence with the spares | pass | pass, sign-off | pass, sign-off |
-| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: the kit's rules with its extra rules in the sign-off run of `make signoff` (104 min), without them in the release run; LVS 25 of 25 items, sign-off |
-| power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.84 mW, sign-off's power check |
-| throughput | one bucket a cycle | 100% | same RTL (100% also on the corrected RTL, bench at a7e4198) |
-| size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | same netlist |
+| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean without the extra rules in the release run; LVS 25 of 25 items, sign-off; the extra rules in `make signoff`'s own run: see the run record |
+| power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.69 mW, sign-off's power check |
+| throughput | one bucket a cycle | 100% | 100% (bench at a7e4198 on the corrected RTL) |
+| size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | sign-off's size check counts 51,912 cells |
 
 Closed on `release-1`: every check of the release run (function: bench,
 coverage, mutants and gate-level simulation; equivalence and RTL match;
@@ -99,16 +110,31 @@ stages' supply-pin check (`make supply-pins-bad`).
 
 Open or not run:
 
-- Release 1.1 is not declared, and no layout of the corrected RTL (0aa8e2b)
-  is signed off yet. The run `release-1.1b` was stopped at its sign-off ECO
-  (finding N10) and resumed at f0097bc; a release needs one uninterrupted
-  `make signoff` from an empty `build/`. The first release run
-  (`release-1.1a`, at 9a95f4d, release 1.0's RTL) passed both sign-off runs
-  and every project check but `make check-antenna`, which could not save its
-  report (fixed in 143f9c7).
-- The post-mortem corrections are checked on the RTL (bench, coverage,
-  mutants and the four-state check). Sign-off's gate-level runs, equivalence
-  and every layout check of the corrected RTL come with `release-1.1b`.
+- No layout of the corrected RTL (0aa8e2b) is signed off, and release 1.1 is
+  not declared. On `release-1.1b` sign-off fails only its record check (the
+  wire length and the excepted endpoints of the new layout against figures
+  recorded from `dev-12`), and `make check-ir` fails on current density
+  (below). Next: renew `runs/signoff.csv` with a run with `--record`, mend the
+  segment, and make the release run as one uninterrupted `make signoff` from
+  an empty `build/`.
+- `make check-ir` reads 110.3% of the allowed current density (70% of the
+  LEF limit) on a VSS Metal1 segment at (2364.9, 2116.4) um, 0.340 mA into
+  the Via1 at (2377.4, 2116.8), and 101.9% on the next one, at 1.25 times
+  the workload. No logic cell lies within 2250 to 2400 by 2108 to 2125 um, so
+  the segment carries current from further along its row. The cause was not
+  found; `release-1.1a` read 86.2% at worst on another segment.
+- The worst hold-type margin of `release-1.1b` is +0.013 ns, a removal check
+  in shift mode at the slow corner from `rst_n` to an SPI flop, against the
+  tester budget of the configuration. Setup fell from +0.827 to +0.608 ns at
+  slow, on the accumulator's read-add-write path; the register skew rose to
+  0.942 ns at slow, with the latest register at 4.148 ns against a mean of
+  3.463 ns. None of these was traced further.
+- The spare-cell table in `doc/spare_cells.rst` is that of `release-1.1a`.
+  On `release-1.1b` the same 513 spares lie partly elsewhere, and the table is
+  to be renewed with the release layout.
+- The first release run `release-1.1a` (9a95f4d, release 1.0's RTL) passed
+  both sign-off runs and every project check but `make check-antenna`, which
+  could not save its report (fixed in 143f9c7).
 - The worst static drop on VDD rose from release 1.0 (sign-off at 1 x: 0.455%
   to 0.565%; `make check-ir` at 1.25 x: 0.568% to 0.706%), while the mean drop
   fell. The rise is one leaf clock buffer that the tree put at the west end of
