@@ -649,12 +649,22 @@ The project's checks of ``release-1.1b``
        a VSS Metal1 segment at (2364.9, 2116.4) um (0.340 mA into the Via1 at
        (2377.4, 2116.8)) and 101.9% on the next one; VDD reads 67.2% at worst
 
-No logic cell lies within 2250 to 2400 um by 2108 to 2125 um (a query of the
-finished database by a script outside the repository), so the segment carries
-the current of cells further along its row to its via. Which cells draw it,
-and why this row carries more than any row of ``release-1.1a``, was not found
-in this session. The row is to be mended in the layout (a via nearer the load,
-or the strong cells spread), and the check run again.
+The check's segment currents (``current_VSS.csv`` of the workload, read by a
+script outside the repository) put the worst segment, from (2364.9, 2116.4) to
+(2365.3, 2116.8) um, among the links inside cell pins that the check judges at
+the rail's width (0.44 um on Metal1). It joins the east end of the VSS Metal1
+rail at y 2116.8 um, which has its vias to Metal2 every 100 um up to x 2294 um
+(the straps) and then at x 2373 to 2380 um, at the core ring, about 25 um from
+the ring's connection to the east VSS pad. Along that rail the current is
+below 0.04 mA from x 2295 to 2364.7 um and 0.27 mA (before the 1.25 factor)
+from the link on, so the current enters through the link from another part of
+the grid. The 101.9% segment is the same kind of place on the rail below, at
+y 2108.9 um. No logic cell lies within 2250 to 2400 um by 2102 to 2125 um (a
+query of the finished database by a script outside the repository), only
+decaps and fillers. The mbist workload reads 97.9% on the same segment. Which
+pin the link belongs to, where its current comes from, and whether the real
+pin is wider than the rail, was not found in this session. The grid is that of
+``release-1.1a``; the new placement loads it differently.
 
 What was not run or not met on ``release-1.1b``
 ------------------------------------------------

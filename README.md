@@ -120,9 +120,14 @@ Open or not run:
 - `make check-ir` reads 110.3% of the allowed current density (70% of the
   LEF limit) on a VSS Metal1 segment at (2364.9, 2116.4) um, 0.340 mA into
   the Via1 at (2377.4, 2116.8), and 101.9% on the next one, at 1.25 times
-  the workload. No logic cell lies within 2250 to 2400 by 2108 to 2125 um, so
-  the segment carries current from further along its row. The cause was not
-  found; `release-1.1a` read 86.2% at worst on another segment.
+  the workload. It is a link inside a cell pin, which the check judges at the
+  rail's width, at the east end of the VSS rail at y 2116.8 um, where the rail
+  meets the core ring about 25 um from the east VSS pad's connection. The rail
+  west of it carries almost nothing, and no logic cell lies within 2250 to
+  2400 by 2102 to 2125 um, so the current enters through that link from
+  another part of the grid. Where it comes from, and whether the real pin is
+  wider than the rail, was not found. The grid is that of `release-1.1a`,
+  which read 86.2% at worst on another segment.
 - The worst hold-type margin of `release-1.1b` is +0.013 ns, a removal check
   in shift mode at the slow corner from `rst_n` to an SPI flop, against the
   tester budget of the configuration. Setup fell from +0.827 to +0.608 ns at
