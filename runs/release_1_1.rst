@@ -677,6 +677,10 @@ What was not run or not met on ``release-1.1b``
   layout is a new one. The spare table of the views differs from
   ``doc/spare_cells.rst`` (``release-1.1a``'s) in the places of some spares.
 * The path behind the ECO check session's +0.089 ns of setup was not read.
-* ``make ci``, through ``.ci/run`` with an empty ``HOME`` in a fresh clone of
-  commit eb93d0b (this record before its last two edits, which touched only
-  documents and ``signoff/pending``), ended with ``ci: 5 passed, 0 failed``.
+
+Landing check of ``release-1.1b``
+---------------------------------
+
+``make ci``, through ``.ci/run`` with an empty ``HOME`` in a fresh clone of
+commit eb93d0b (this record before its last two edits, which touched only
+documents and ``signoff/pending``), ended with ``ci: 5 passed, 0 failed``.
