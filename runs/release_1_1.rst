@@ -565,8 +565,19 @@ among them. ``runs/signoff.csv`` had been renewed for the slacks only, and the
 new layout moved two other recorded figures: its signal wire is 3.1% longer,
 and 16 fewer endpoints are excepted. The recorded figures are to be renewed by
 a run with ``--record`` on the next release layout; until then both stand in
-``signoff/pending``. The sign-off run of ``make signoff``, which runs the
-same checks and the kit's extra DRC rules, is recorded below.
+``signoff/pending``. The sign-off run of ``make signoff``, which also runs
+the kit's extra DRC rules, ended at 01:56 with the same verdict::
+
+    PASS  drc          3 of 3 items passed, 5670 s
+            note: not counted: 946 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 3880, recorded as 3896 (within 0.02)
+            fail wire_length_um: 3.5293e+06, recorded as 3.4226e+06 (within 6.85e+04)
+    SIGNOFF FAIL bpm_chip (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The resumed ``make signoff`` ended with exit status 2 after 1 h 35 min of wall
+clock and 8.9 GB of peak resident memory (``/usr/bin/time -v``), on this
+sign-off run and on ``make check-ir`` (below).
 
 .. list-table::
    :header-rows: 1

@@ -86,7 +86,7 @@ The figures in the release 1.1 column below are those of `release-1.1b` at
 | antennas, kit deck without small-diode credit | no marker | 0 markers (`make check-antenna`) | 0 markers (`make check-antenna`) |
 | delay-annotated simulation | passes | passes at slow and fast (`make check-sdf`) | passes at slow and fast (`make check-sdf`) |
 | structure and equivalence with the spares | pass | pass, sign-off | pass, sign-off |
-| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean without the extra rules in the release run; LVS 25 of 25 items, sign-off; the extra rules in `make signoff`'s own run: see the run record |
+| DRC and LVS with the decaps and spares | clean | clean, sign-off | clean: the kit's rules with its extra rules in the sign-off run of `make signoff` (95 min), without them in the release run; LVS 25 of 25 items, sign-off |
 | power, typical corner, sustained workload | not specified | 92.36 mW, sign-off | 92.69 mW, sign-off's power check |
 | throughput | one bucket a cycle | 100% | 100% (bench at a7e4198 on the corrected RTL) |
 | size | planned 31,000 cells | 51,784 cells at `GAIN_WIDTH` 16 (sign-off's size check counts 51,909); planned size corrected | sign-off's size check counts 51,912 cells |
