@@ -446,6 +446,23 @@ run itself is listed in the run table when it has been made.
      - run ``release-1.1b``: the ECO buffered both drivers and ended with no
        pin over a limit, and sign-off's electrical check passed 28 of 28 (run
        record *Release 1.1*)
+   * - N11
+     - ``make check-ir`` failed on ``release-1.1b`` with 110.3% of the current
+       allowance on the east end of a VSS Metal1 rail. The solver joins each
+       cell's supply pin to every rail node under it at 1 mohm, so with a cell
+       in nearly every site a rail has almost no resistance in its model, and
+       rails near a supply pad carry current from the core ring as straps
+       would. The kit's cells have no metal beside the rail that could carry
+       it.
+     - serious
+     - The check solves each rail network again with every standard cell's
+       supply pin spreading its current over the rail nodes under it, so a
+       rail keeps the resistance of its metal, and judges the rail layer and
+       the drop on that solution. It fails unless its solution of the network
+       as written matches the solver's rail currents within 3%.
+     - ``make check-ir-bad``: a cut current allowance fails on the re-solved
+       rails, and solver currents raised by 10% fail the match (run record
+       *Release 1.1*)
 
 Post-mortem findings
 --------------------

@@ -95,20 +95,38 @@ check-mbist-gates-bad: $(GATE_BENCH)
 	  || { echo "check-mbist-gates-bad: no line '$$pattern'"; exit 1; }; done < tests/cases/mbist_ports_bad.expected
 	@echo "check-mbist-gates-bad: the check failed on the port cut from the BIST"
 
-# Static IR drop and current density at 1.25 times both workloads
-check-ir: $(GATE_BENCH) $(LAYOUT_DB)
-	python3 tools/check_ir.py --bench $(GATE_BENCH) --database $(LAYOUT_DB) \
-	  --spef $(basename $(LAYOUT_DB))_typ.spef --work $(CHECKS_DIR)/ir
+# Build the rail solver of the IR check
+GRID_SOLVE = $(CHECKS_DIR)/tools/grid_solve
+$(GRID_SOLVE): tools/grid_solve.cpp
+	mkdir -p $(@D)
+	g++ -O2 -std=c++17 -I/usr/include/eigen3 -o $@ $<
 
-# The bad limits are judged against the analysis of the last check-ir
-check-ir-bad:
+# Static IR drop and current density at 1.25 times both workloads
+check-ir: $(GATE_BENCH) $(LAYOUT_DB) $(GRID_SOLVE)
+	python3 tools/check_ir.py --bench $(GATE_BENCH) --database $(LAYOUT_DB) \
+	  --spef $(basename $(LAYOUT_DB))_typ.spef --work $(CHECKS_DIR)/ir --solver $(GRID_SOLVE)
+
+# The bad limits and currents are judged against the analysis of the last check-ir
+IR_EVALUATE = python3 tools/check_ir.py --bench $(GATE_BENCH) --database $(LAYOUT_DB) --solver $(GRID_SOLVE) \
+  --evaluate-only
+check-ir-bad: $(GRID_SOLVE)
 	test -f $(CHECKS_DIR)/ir/mbist/current_VSS.csv || { echo "check-ir-bad: run make check-ir first"; exit 1; }
-	if python3 tools/check_ir.py --bench $(GATE_BENCH) --database $(LAYOUT_DB) --work $(CHECKS_DIR)/ir \
-	  --evaluate-only --limits tests/cases/ir_bad.limits.toml --report $(CHECKS_DIR)/ir_bad_report.txt \
-	  > $(CHECKS_DIR)/ir_bad.log 2>&1; \
+	if $(IR_EVALUATE) --work $(CHECKS_DIR)/ir --limits tests/cases/ir_bad.limits.toml \
+	  --report $(CHECKS_DIR)/ir_bad_report.txt > $(CHECKS_DIR)/ir_bad.log 2>&1; \
 	then echo "check-ir-bad: the check passed a cut drop limit"; exit 1; fi
 	grep -q "FAIL: .*VDD drop" $(CHECKS_DIR)/ir_bad.log
 	@echo "check-ir-bad: the check failed on the cut drop limit"
+	if $(IR_EVALUATE) --work $(CHECKS_DIR)/ir --limits tests/cases/ir_bad_share.limits.toml \
+	  --report $(CHECKS_DIR)/ir_bad_share_report.txt > $(CHECKS_DIR)/ir_bad_share.log 2>&1; \
+	then echo "check-ir-bad: the check passed a cut current allowance"; exit 1; fi
+	grep -q "FAIL: .*Metal1 at" $(CHECKS_DIR)/ir_bad_share.log
+	@echo "check-ir-bad: the check failed on the cut current allowance, on the re-solved rails"
+	rm -rf $(CHECKS_DIR)/ir_bad_currents
+	python3 tests/cases/ir_bad_currents.py $(CHECKS_DIR)/ir $(CHECKS_DIR)/ir_bad_currents
+	if $(IR_EVALUATE) --work $(CHECKS_DIR)/ir_bad_currents > $(CHECKS_DIR)/ir_bad_currents.log 2>&1; \
+	then echo "check-ir-bad: the check passed solver currents that its re-solve does not give"; exit 1; fi
+	grep -q "FAIL: VDD: the written network re-solved" $(CHECKS_DIR)/ir_bad_currents.log
+	@echo "check-ir-bad: the check failed on solver currents that its re-solve does not give"
 
 # Wide TopMetal2 spacing on the finished GDS, else on the power grid's database
 check-tm2: $(firstword $(wildcard $(FINAL_GDS)) $(BUILD)/pdn/pdn.odb)

@@ -24,6 +24,9 @@ CURRENT_SHARE = 0.7
 PERIOD_NS = 11.357
 WORST_COUNT = 10
 
+# Largest difference, as a share of the largest rail current, between the re-solved and the solver's rails
+RESOLVE_AGREEMENT = 0.03
+
 # Bench runs and the modes their power belongs to
 WORKLOADS = [("workload", "func"), ("mbist", "mbist")]
 
@@ -190,7 +193,7 @@ def shape_name(shape):
 
 
 # Find the drops and the current share of every shape and via
-def evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells):
+def evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells, rails):
     limits, kinds, widths = technology
     voltages = list(csv.DictReader(open(out / f"voltage_{net}.csv")))
     if not voltages:
@@ -225,6 +228,13 @@ def evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells):
             current = float(current)
             x0, y0, x1, y1 = (round(float(value) * dbu) for value in (x0, y0, x1, y1))
             if layer0 == layer1:
+                # Judge the rail layer on the re-solved rails, and trace paths on the solver's currents
+                solved = current
+                if layer0 == rails["layer"]:
+                    current = rails["currents"].get(((layer0, x0, y0), (layer1, x1, y1)),
+                                                    rails["currents"].get(((layer1, x1, y1), (layer0, x0, y0))))
+                    if current is None:
+                        fail(f"the {layer0} link at ({x0 / dbu}, {y0 / dbu}) was not re-solved")
                 # Take the narrow side of the widest shape under the segment
                 found = index.shapes_at(layer0, (x0 + x1) // 2, (y0 + y1) // 2)
                 if not found:
@@ -245,7 +255,7 @@ def evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells):
                     shape = {"layer": layer0, "kind": "cell pin", "type": "pin", "ratio": ratio, "current": current,
                              "width": width, "place": (x0 / dbu, y0 / dbu), "box": (x0, y0, x1, y1)}
                     index.wires.setdefault(("off", 0, 0), []).append(shape)
-                links.append(((layer0, x0, y0), (layer1, x1, y1), current))
+                links.append(((layer0, x0, y0), (layer1, x1, y1), solved))
                 continue
 
             # Find the via between neighbouring metals. Other links join a pin's shapes inside its cell, with no
@@ -283,6 +293,137 @@ def evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells):
              "instance_drop": SUPPLY_V - float(worst_row["Voltage"]) if net == "VDD" else float(worst_row["Voltage"])}
     return {"worst": worst, "elements": elements, "skipped": skipped, "links": links, "voltages": voltages,
             "drops": drops, "index": index, "rail_widths": rail_widths}
+
+
+# Solve the grid again with each standard cell's supply pin spread over the rail nodes under it. The
+# solver joins a pin to each of those nodes at 1 mohm, which shorts the rail along every cell, so the
+# rails near a supply pad carry current from the core ring as if they were straps. A cell of the kit
+# has no metal beside its rail, so the second solution shares the pin's current among the nodes and
+# leaves the rail the resistance of its own metal. Macro and pad pins stay joined as the solver has them.
+def resolve_rails(out, net, solver, metals, dbu, grid_load):
+    voltage = SUPPLY_V if net == "VDD" else 0.0
+    names = {}
+    ends = ([], [])
+    resistances = []
+    sinks = {}
+    complete = False
+    with open(out / f"grid_{net}.sp") as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if line.startswith("R") and len(words) == 4 and words[3].startswith("R="):
+                for side in (0, 1):
+                    ends[side].append(names.setdefault(words[1 + side], len(names)))
+                resistances.append(float(words[3][2:]))
+            elif line.startswith("I") and len(words) == 5 and words[2] == "0" and words[3] == "DC":
+                node = names.setdefault(words[1], len(names))
+                sinks[node] = sinks.get(node, 0.0) + float(words[4])
+            elif line.startswith("* Sinks"):
+                complete = True
+            elif words and not line.startswith("*"):
+                fail(f"{out / f'grid_{net}.sp'}:{number}: cannot read '{line.strip()}'")
+    if not complete or not sinks:
+        fail(f"{out / f'grid_{net}.sp'} holds no current sinks")
+    if abs(sum(sinks.values()) * SUPPLY_V - grid_load) > 0.01 * grid_load:
+        fail(f"the sinks of {out / f'grid_{net}.sp'} draw {sum(sinks.values()) * SUPPLY_V * 1e3:.2f} mW, not the"
+             f" core grid's {grid_load * 1e3:.2f} mW")
+
+    keys = [None] * len(names)
+    for name, node in names.items():
+        kind, layer, x, y = name.rsplit("_", 3)
+        keys[node] = (kind, layer, int(x), int(y))
+    first = numpy.array(ends[0], dtype=numpy.int64)
+    second = numpy.array(ends[1], dtype=numpy.int64)
+    resistance = numpy.array(resistances)
+    sink = numpy.zeros(len(names))
+    for node, current in sinks.items():
+        sink[node] = current
+
+    # Find the pins of standard cells, whose links all end on the rail layer
+    rail_layer = metals[0]
+    is_pin = numpy.array([key[0] == "ITermNode" for key in keys])
+    on_rail = numpy.array([key[0] == "Node" and key[1] == rail_layer for key in keys])
+    owner = numpy.where(is_pin[first], first, numpy.where(is_pin[second], second, -1))
+    other = numpy.where(is_pin[first], second, first)
+    linked = owner >= 0
+    off_rail = numpy.zeros(len(names), dtype=bool)
+    numpy.logical_or.at(off_rail, owner[linked], ~on_rail[other[linked]])
+    cell_pin = is_pin & ~off_rail
+    cell_link = linked & cell_pin[numpy.where(linked, owner, 0)]
+
+    # Feed each bond pad's box at the top layer's grid nodes inside it, else at the nearest one
+    layers = {key[1] for key in keys}
+    top = [layer for layer in metals if layer in layers][-1]
+    top_nodes = [node for node, key in enumerate(keys) if key[0] == "Node" and key[1] == top]
+    sources = set()
+    for number, line in enumerate((out / f"sources_{net}.loc").read_text().splitlines(), 1):
+        try:
+            x, y, size, _ = (float(value) * dbu if column < 3 else float(value)
+                             for column, value in enumerate(line.split(",")))
+        except ValueError:
+            fail(f"{out / f'sources_{net}.loc'}:{number}: cannot read '{line}'")
+        inside = [node for node in top_nodes
+                  if abs(keys[node][2] - x) <= size / 2 and abs(keys[node][3] - y) <= size / 2]
+        sources.update(inside or [min(top_nodes, key=lambda node: math.hypot(keys[node][2] - x, keys[node][3] - y))])
+    if not sources:
+        fail(f"{out / f'sources_{net}.loc'} names no source")
+    sources = numpy.array(sorted(sources), dtype=numpy.int64)
+
+    def solve(keep, load, name):
+        path = out / f"rails_{net}_{name}"
+        with open(path.with_suffix(".in"), "wb") as handle:
+            numpy.array([len(names), len(sources), int(keep.sum())], dtype=numpy.int64).tofile(handle)
+            sources.tofile(handle)
+            numpy.full(len(sources), voltage).tofile(handle)
+            first[keep].tofile(handle)
+            second[keep].tofile(handle)
+            (1.0 / resistance[keep]).tofile(handle)
+            load.tofile(handle)
+        text = run([solver, path.with_suffix(".in"), path.with_suffix(".out")], path.with_suffix(".log"))
+        print(f"check-ir: {net} {name}: {text.strip()}")
+        voltages = numpy.fromfile(path.with_suffix(".out"))
+        if len(voltages) != len(names):
+            fail(f"{path.with_suffix('.out')} holds {len(voltages)} voltages for {len(names)} nodes")
+        path.with_suffix(".in").unlink()
+        currents = numpy.abs(voltages[first] - voltages[second]) / resistance
+        return voltages, numpy.where(keep, currents, 0.0)
+
+    # Solve the network as the solver wrote it, then with the cells' pins spread over their rails
+    _, written = solve(numpy.ones(len(resistance), dtype=bool), sink, "written")
+    spread = sink.copy()
+    fan = numpy.bincount(owner[cell_link], minlength=len(names))
+    numpy.add.at(spread, other[cell_link], sink[owner[cell_link]] / fan[owner[cell_link]])
+    spread[cell_pin] = 0.0
+    voltages, currents = solve(~cell_link, spread, "spread")
+
+    # Compare the written network's rail currents with the solver's own
+    index = {(keys[a][1:], keys[b][1:]): number
+             for number, (a, b) in enumerate(zip(first, second)) if on_rail[a] and on_rail[b]}
+    pairs = []
+    with open(out / f"current_{net}.csv") as handle:
+        rows = csv.reader(handle)
+        next(rows)
+        for layer0, x0, y0, layer1, x1, y1, current in rows:
+            if layer0 == layer1 == rail_layer:
+                start = (layer0, round(float(x0) * dbu), round(float(y0) * dbu))
+                end = (layer1, round(float(x1) * dbu), round(float(y1) * dbu))
+                number = index.get((start, end), index.get((end, start)))
+                if number is None:
+                    fail(f"the {rail_layer} link {start} to {end} of {out / f'current_{net}.csv'} is not in the network")
+                pairs.append((float(current), written[number]))
+    if not pairs:
+        fail(f"{out / f'current_{net}.csv'} has no {rail_layer} link")
+    pairs = numpy.array(pairs)
+    agreement = numpy.abs(pairs[:, 0] - pairs[:, 1]).max() / pairs[:, 0].max()
+    if agreement > RESOLVE_AGREEMENT:
+        fail(f"{net}: the written network re-solved gives {rail_layer} currents up to {agreement:.1%} of the largest"
+             f" away from the solver's, more than {RESOLVE_AGREEMENT:.0%}")
+
+    drops = numpy.abs(voltages - voltage)
+    worst = int(numpy.nanargmax(drops))
+    rail_currents = {key: float(currents[number]) for key, number in index.items()}
+    return {"currents": rail_currents, "layer": rail_layer, "agreement": agreement, "drop": float(drops[worst]),
+            "place": (keys[worst][2] / dbu, keys[worst][3] / dbu), "cells": int(cell_pin.sum()),
+            "others": int((is_pin & ~cell_pin).sum()), "largest": float(pairs[:, 0].max())}
 
 
 # Read the places of pads, macros and the keep-out
@@ -595,6 +736,7 @@ def main():
     parser.add_argument("--spef", help="typical parasitics, by default DESIGN_typ.spef beside the database")
     parser.add_argument("--work", required=True)
     parser.add_argument("--limits", default=str(ROOT / "signoff/bpm_chip.limits.toml"))
+    parser.add_argument("--solver", required=True, help="grid_solve, built from tools/grid_solve.cpp")
     parser.add_argument("--evaluate-only", action="store_true", help="judge the analysis already in --work")
     parser.add_argument("--report", help="report file, by default ir_report.txt in --work")
     arguments = parser.parse_args()
@@ -609,14 +751,20 @@ def main():
     limits_file = Path(arguments.limits)
     if not limits_file.exists():
         fail(f"{limits_file} is missing")
-    drop_pct = tomllib.loads(limits_file.read_text()).get("limits", {}).get("ir_drop_pct")
+    settings = tomllib.loads(limits_file.read_text())
+    drop_pct = settings.get("limits", {}).get("ir_drop_pct")
     if drop_pct is None:
         fail(f"{limits_file} sets no [limits] ir_drop_pct")
+
+    # Take a cut current allowance from a test's limits
+    global CURRENT_SHARE
+    CURRENT_SHARE = settings.get("check-ir", {}).get("current_share", CURRENT_SHARE)
     print(f"check-ir: drop limit {drop_pct}% at peak from {limits_file}, {drop_pct * LOAD_SCALE:.2f}% at"
           f" {LOAD_SCALE} times; current limit {CURRENT_SHARE:.0%} of the technology LEF's")
     technology = read_technology()
     kinds = technology[1]
     layer_order = [layer for layer in kinds if kinds[layer] in ("ROUTING", "CUT")]
+    metals = [layer for layer in layer_order if kinds[layer] == "ROUTING"]
 
     results = {}
     for test, mode in WORKLOADS:
@@ -692,8 +840,12 @@ def main():
         # Pins of the supply pads and their bond pads connect the pads; other pad cells' pins form the pad ring
         supply_cells = {name for kind, _, name, _ in read_places(out) if kind in ("pad", "bond")}
         for net in ("VDD", "VSS"):
+            print(f"check-ir: {test}: solving the {net} rails again")
+            rails = resolve_rails(out, net, arguments.solver, metals, dbu, grid_load)
             print(f"check-ir: {test}: reading the {net} solution")
-            results[test]["nets"][net] = evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells)
+            evaluation = evaluate_net(out, net, technology, layer_order, dbu, powered, supply_cells, rails)
+            evaluation["rails"] = rails
+            results[test]["nets"][net] = evaluation
 
     # Judge both workloads; the peak is the larger load on the core grid
     peak = max(results, key=lambda test: results[test]["grid"])
@@ -705,7 +857,11 @@ def main():
               " propagated clocks, the extracted parasitics and each run's simulated activity.",
               f"Drop and currents are solved at the power of the core grid and scaled by {LOAD_SCALE}, since both"
               " are linear in the load. The pads' power is kept off the core grid, each rail is fed only from"
-              " the bond pads of its core supply pads, and wire and via resistance is the technology LEF's.", ""]
+              " the bond pads of its core supply pads, and wire and via resistance is the technology LEF's.",
+              "The rail layer is judged on a second solution of the solver's network, in which each standard"
+              " cell's supply pin shares its current among the rail nodes under it instead of joining them at"
+              " 1 mohm, so a rail keeps the resistance of its metal. Every other layer is judged on the"
+              " solver's currents.", ""]
     failures = []
     for test, result in results.items():
         groups = result["groups"]
@@ -727,6 +883,15 @@ def main():
                           f" {LOAD_SCALE * worst['instance_drop'] * 1e3:.2f} mV")
             if drop_pct_scaled > drop_pct * LOAD_SCALE:
                 failures.append(f"{test} {net} drop {drop_pct_scaled:.3f}%")
+            rails = evaluation["rails"]
+            rail_drop_pct = 100 * LOAD_SCALE * rails["drop"] / SUPPLY_V
+            report.append(f"  {net} drop with the cells' pins spread over their rails {LOAD_SCALE * rails['drop'] * 1e3:.2f}"
+                          f" mV, {rail_drop_pct:.3f}% at ({rails['place'][0]:.1f}, {rails['place'][1]:.1f});"
+                          f" {rails['cells']} cell pins spread, {rails['others']} macro and pad pins as solved;"
+                          f" the written network re-solved is within {rails['agreement']:.2%} of the solver's"
+                          f" largest {rails['layer']} current ({LOAD_SCALE * rails['largest'] * 1e3:.3f} mA)")
+            if rail_drop_pct > drop_pct * LOAD_SCALE:
+                failures.append(f"{test} {net} drop {rail_drop_pct:.3f}% with the cells' pins spread over their rails")
 
             # Worst element of each layer
             by_layer = {}

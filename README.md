@@ -195,6 +195,8 @@ agree (run record *Power reconciliation*).
 - OpenROAD, OpenROAD-flow-scripts (synthesis), Yosys with read_slang,
   Verilator, Icarus Verilog (four-state and delay-annotated runs) and KLayout
   (GDS, fill and the antenna deck), with the IHP SG13G2 kit in `$PDK_ROOT`.
+- g++ and Eigen 3 (Debian's `libeigen3-dev`), which build the rail solver of
+  the IR check (`tools/grid_solve.cpp`).
 
 ## Use
 
