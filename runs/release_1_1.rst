@@ -695,3 +695,76 @@ Landing check of ``release-1.1b``
 ``make ci``, through ``.ci/run`` with an empty ``HOME`` in a fresh clone of
 commit eb93d0b (this record before its last two edits, which touched only
 documents and ``signoff/pending``), ended with ``ci: 5 passed, 0 failed``.
+
+Current density on the rails
+----------------------------
+
+The segment of the ``make check-ir`` failure above is no fault of the grid.
+The solver that the check runs (OpenROAD's ``analyze_power_grid``) joins each
+cell's supply pin to every rail node under it at 1 mohm, as its written
+network shows (``grid_VSS.sp``)::
+
+    R1462937 ITermNode_Metal1_2363766_2116339 Node_Metal1_2364665_2116800 R=1.000000e-03
+    R1462938 ITermNode_Metal1_2363766_2116339 Node_Metal1_2364915_2116415 R=1.000000e-03
+    R1463000 Node_Metal1_2363915_2116800 Node_Metal1_2364665_2116800 R=2.301136e-01
+
+With a decap or filler in every free site, these links short each rail along
+nearly its whole length, so in the model a rail has almost no resistance
+(0.026 mV from x 2250 to 2365 um on the worst rail, at 0.27 mA) and the rails
+next to a supply pad carry current from the core ring to the straps. The
+current file leaves the 1 mohm links out, which is why the rail west of the
+segment seemed to carry almost nothing. The kit's cells have no metal along
+the rail besides the rail rect itself, so this path does not exist on silicon.
+
+The check now solves each rail network again (commit bf598c5). A small solver
+of its own (``tools/grid_solve.cpp``, Eigen's LDLT) reads the network that the
+solver writes, removes the links of every standard cell's supply pin, and
+shares that pin's current equally among the rail nodes that the links reached.
+Macro and pad pins keep their links. The rail layer and the drop are judged on
+that solution, every other layer on the solver's currents. As a guard, the
+same solver also solves the network as written, with the sources on the top
+metal inside each bond pad's box as the solver has them, and the check fails
+unless its Metal1 currents match the solver's within 3% of the largest.
+
+Re-judged on ``release-1.1b``'s analysis (``--evaluate-only``, workload, 1.25
+times the core grid's 74.94 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rails shorted by the pins (before)
+     - rails re-solved (after)
+   * - VSS Metal1, worst
+     - 110.3%, (2364.9, 2116.4) um
+     - 55.5%, (362.4, 1587.6) um, near the west VSS pad
+   * - VDD Metal1, worst
+     - 67.2%, (2364.5, 2211.3) um
+     - 46.9%, (2362.9, 2226.4) um
+   * - same segment at (2364.9, 2116.4) um, before the 1.25 factor
+     - 0.272 mA
+     - 0.006 mA
+   * - static drop, VDD and VSS
+     - 0.575%, 0.580%
+     - 0.684%, 0.723%
+   * - written network re-solved against the solver, worst Metal1 difference
+     - n/a
+     - 0.42% on VDD, 1.43% on VSS
+
+The drop rises because the rails now keep their resistance, which the former
+model left out (run record *Power integrity at 1.25 times peak*, section
+Limits of the model). Each solve takes about 2 s on a million nodes, and the
+whole evaluation about 3 minutes.
+
+The two new cases of ``make check-ir-bad`` were first run by hand with the
+same commands on this analysis. With the current allowance cut to 30% of the
+LEF limit the check failed on the re-solved rails (``workload VSS strap
+Metal1 at (362.4, 1587.6) at 129.6% of the limit``), and with every Metal1
+current of the solver raised by 10% on VDD it failed the match::
+
+    check-ir: FAIL: VDD: the written network re-solved gives Metal1 currents up to 8.7% of the largest away from the solver's, more than 3%
+
+The solver's own sources were not read from its code in full. Sources at the
+top metal inside each box reproduce its Metal1 currents within 1.43%, but its
+currents in the pad cells' connections differ by up to 10 mA, so only the rail
+layer is taken from the second solution.
