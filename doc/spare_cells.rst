@@ -41,968 +41,968 @@
      - cluster
    * - ``sg13g2_a21oi_1``
      - ``spare_00_00_aoi_0``
-     - 483.840
-     - 498.960
-     - R0
+     - 480.000
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_buf_4``
      - ``spare_00_00_buf_0``
-     - 494.880
-     - 498.960
-     - R0
+     - 491.040
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_dfrbp_1``
      - ``spare_00_00_flop_0``
-     - 498.720
-     - 498.960
-     - R0
+     - 494.880
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_dfrbp_1``
      - ``spare_00_00_flop_1``
-     - 469.440
-     - 502.740
-     - MX
+     - 465.600
+     - 529.200
+     - R0
      - 0, 0
    * - ``sg13g2_inv_1``
      - ``spare_00_00_inv_0``
-     - 480.960
-     - 495.180
+     - 477.120
+     - 525.420
      - MX
      - 0, 0
    * - ``sg13g2_inv_1``
      - ``spare_00_00_inv_1``
-     - 482.400
-     - 495.180
+     - 478.560
+     - 525.420
      - MX
      - 0, 0
    * - ``sg13g2_mux2_1``
      - ``spare_00_00_mux_0``
-     - 486.240
-     - 498.960
-     - R0
+     - 482.400
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_nand2_1``
      - ``spare_00_00_nand2_0``
-     - 468.480
-     - 498.960
-     - R0
+     - 465.600
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_nand2_1``
      - ``spare_00_00_nand2_1``
-     - 470.400
-     - 498.960
-     - R0
+     - 467.520
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_nand2_1``
      - ``spare_00_00_nand2_2``
-     - 472.320
-     - 498.960
-     - R0
+     - 469.440
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_nand2_1``
      - ``spare_00_00_nand2_3``
-     - 474.240
-     - 498.960
-     - R0
+     - 471.360
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_nor2_1``
      - ``spare_00_00_nor2_0``
-     - 476.160
-     - 498.960
-     - R0
+     - 473.280
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_nor2_1``
      - ``spare_00_00_nor2_1``
-     - 478.080
-     - 498.960
-     - R0
+     - 475.200
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_tiehi``
      - ``spare_00_00_tiehi_0``
-     - 491.040
-     - 506.520
-     - R0
+     - 483.840
+     - 532.980
+     - MX
      - 0, 0
    * - ``sg13g2_tielo``
      - ``spare_00_00_tielo_0``
-     - 480.000
-     - 498.960
-     - R0
+     - 476.160
+     - 532.980
+     - MX
      - 0, 0
    * - ``sg13g2_tielo``
      - ``spare_00_00_tielo_1``
-     - 481.920
-     - 498.960
-     - R0
+     - 478.080
+     - 532.980
+     - MX
      - 0, 0
    * - ``sg13g2_tielo``
      - ``spare_00_00_tielo_2``
-     - 483.840
-     - 506.520
-     - R0
+     - 480.000
+     - 532.980
+     - MX
      - 0, 0
    * - ``sg13g2_tielo``
      - ``spare_00_00_tielo_3``
-     - 489.120
-     - 506.520
-     - R0
+     - 481.920
+     - 532.980
+     - MX
      - 0, 0
    * - ``sg13g2_xor2_1``
      - ``spare_00_00_xor_0``
-     - 491.040
-     - 498.960
-     - R0
+     - 487.200
+     - 525.420
+     - MX
      - 0, 0
    * - ``sg13g2_buf_4``
      - ``spare_00_01_buf_0``
-     - 504.960
-     - 737.100
-     - MX
-     - 0, 1
-   * - ``sg13g2_dfrbp_1``
-     - ``spare_00_01_flop_0``
-     - 508.800
-     - 733.320
+     - 500.640
+     - 725.760
      - R0
      - 0, 1
    * - ``sg13g2_dfrbp_1``
+     - ``spare_00_01_flop_0``
+     - 504.480
+     - 729.540
+     - MX
+     - 0, 1
+   * - ``sg13g2_dfrbp_1``
      - ``spare_00_01_flop_1``
-     - 479.520
-     - 740.880
+     - 475.200
+     - 733.320
      - R0
      - 0, 1
    * - ``sg13g2_inv_1``
      - ``spare_00_01_inv_0``
-     - 493.440
-     - 740.880
-     - R0
+     - 495.360
+     - 729.540
+     - MX
      - 0, 1
    * - ``sg13g2_inv_1``
      - ``spare_00_01_inv_1``
-     - 492.480
+     - 489.120
      - 733.320
      - R0
      - 0, 1
    * - ``sg13g2_mux2_1``
      - ``spare_00_01_mux_0``
-     - 496.320
-     - 737.100
-     - MX
+     - 494.880
+     - 725.760
+     - R0
      - 0, 1
    * - ``sg13g2_nand2_1``
      - ``spare_00_01_nand2_0``
-     - 473.760
-     - 737.100
-     - MX
+     - 473.280
+     - 733.320
+     - R0
      - 0, 1
    * - ``sg13g2_nand2_1``
      - ``spare_00_01_nand2_1``
-     - 477.600
-     - 740.880
+     - 474.240
+     - 725.760
      - R0
      - 0, 1
    * - ``sg13g2_nand2_1``
      - ``spare_00_01_nand2_2``
-     - 484.320
-     - 729.540
+     - 479.040
+     - 721.980
      - MX
      - 0, 1
    * - ``sg13g2_nand2_1``
      - ``spare_00_01_nand2_3``
-     - 483.360
-     - 733.320
+     - 476.160
+     - 725.760
      - R0
      - 0, 1
    * - ``sg13g2_nor2_1``
      - ``spare_00_01_nor2_0``
-     - 487.200
-     - 729.540
+     - 480.960
+     - 721.980
      - MX
      - 0, 1
    * - ``sg13g2_nor2_1``
      - ``spare_00_01_nor2_1``
-     - 490.560
-     - 733.320
-     - R0
+     - 484.800
+     - 721.980
+     - MX
      - 0, 1
    * - ``sg13g2_o21ai_1``
      - ``spare_00_01_oai_0``
-     - 493.920
-     - 737.100
+     - 489.600
+     - 721.980
      - MX
      - 0, 1
    * - ``sg13g2_tiehi``
      - ``spare_00_01_tiehi_0``
-     - 501.120
-     - 744.660
+     - 492.000
+     - 737.100
      - MX
      - 0, 1
    * - ``sg13g2_tielo``
      - ``spare_00_01_tielo_0``
-     - 490.080
-     - 744.660
+     - 484.320
+     - 737.100
      - MX
      - 0, 1
    * - ``sg13g2_tielo``
      - ``spare_00_01_tielo_1``
-     - 492.000
+     - 486.240
      - 737.100
      - MX
      - 0, 1
    * - ``sg13g2_tielo``
      - ``spare_00_01_tielo_2``
-     - 493.920
-     - 744.660
+     - 488.160
+     - 737.100
      - MX
      - 0, 1
    * - ``sg13g2_tielo``
      - ``spare_00_01_tielo_3``
-     - 499.200
-     - 744.660
+     - 490.080
+     - 737.100
      - MX
      - 0, 1
    * - ``sg13g2_xor2_1``
      - ``spare_00_01_xor_0``
-     - 501.120
-     - 737.100
+     - 496.800
+     - 721.980
      - MX
      - 0, 1
    * - ``sg13g2_a21oi_1``
      - ``spare_00_02_aoi_0``
-     - 535.200
-     - 1005.480
-     - R0
+     - 477.600
+     - 986.580
+     - MX
      - 0, 2
    * - ``sg13g2_buf_4``
      - ``spare_00_02_buf_0``
-     - 546.240
-     - 1009.260
-     - MX
+     - 490.560
+     - 982.800
+     - R0
      - 0, 2
    * - ``sg13g2_dfrbp_1``
      - ``spare_00_02_flop_0``
-     - 550.080
-     - 1009.260
-     - MX
+     - 494.400
+     - 982.800
+     - R0
      - 0, 2
    * - ``sg13g2_dfrbp_1``
      - ``spare_00_02_flop_1``
-     - 520.800
-     - 1013.040
+     - 465.120
+     - 982.800
      - R0
      - 0, 2
    * - ``sg13g2_inv_1``
      - ``spare_00_02_inv_0``
-     - 532.320
-     - 1005.480
-     - R0
+     - 475.200
+     - 971.460
+     - MX
      - 0, 2
    * - ``sg13g2_inv_1``
      - ``spare_00_02_inv_1``
-     - 533.760
-     - 1005.480
-     - R0
+     - 476.160
+     - 986.580
+     - MX
      - 0, 2
    * - ``sg13g2_mux2_1``
      - ``spare_00_02_mux_0``
-     - 537.600
-     - 1009.260
-     - MX
+     - 481.920
+     - 982.800
+     - R0
      - 0, 2
    * - ``sg13g2_nand2_1``
      - ``spare_00_02_nand2_0``
-     - 518.400
-     - 1009.260
+     - 461.280
+     - 979.020
      - MX
      - 0, 2
    * - ``sg13g2_nand2_1``
      - ``spare_00_02_nand2_1``
-     - 520.320
-     - 1009.260
-     - MX
+     - 458.880
+     - 982.800
+     - R0
      - 0, 2
    * - ``sg13g2_nand2_1``
      - ``spare_00_02_nand2_2``
-     - 522.240
-     - 1009.260
-     - MX
+     - 467.520
+     - 990.360
+     - R0
      - 0, 2
    * - ``sg13g2_nand2_1``
      - ``spare_00_02_nand2_3``
-     - 524.160
-     - 1009.260
-     - MX
+     - 460.800
+     - 982.800
+     - R0
      - 0, 2
    * - ``sg13g2_nor2_1``
      - ``spare_00_02_nor2_0``
-     - 526.080
-     - 1009.260
+     - 468.480
+     - 986.580
      - MX
      - 0, 2
    * - ``sg13g2_nor2_1``
      - ``spare_00_02_nor2_1``
-     - 528.000
-     - 1009.260
+     - 469.920
+     - 979.020
      - MX
      - 0, 2
    * - ``sg13g2_tiehi``
      - ``spare_00_02_tiehi_0``
-     - 542.400
-     - 1016.820
-     - MX
+     - 486.720
+     - 990.360
+     - R0
      - 0, 2
    * - ``sg13g2_tielo``
      - ``spare_00_02_tielo_0``
-     - 534.720
-     - 1016.820
+     - 470.400
+     - 986.580
      - MX
      - 0, 2
    * - ``sg13g2_tielo``
      - ``spare_00_02_tielo_1``
-     - 536.640
-     - 1016.820
-     - MX
+     - 474.720
+     - 990.360
+     - R0
      - 0, 2
    * - ``sg13g2_tielo``
      - ``spare_00_02_tielo_2``
-     - 538.560
-     - 1016.820
-     - MX
+     - 478.560
+     - 990.360
+     - R0
      - 0, 2
    * - ``sg13g2_tielo``
      - ``spare_00_02_tielo_3``
-     - 540.480
-     - 1016.820
-     - MX
+     - 484.800
+     - 990.360
+     - R0
      - 0, 2
    * - ``sg13g2_xor2_1``
      - ``spare_00_02_xor_0``
-     - 542.400
-     - 1009.260
-     - MX
+     - 486.720
+     - 982.800
+     - R0
      - 0, 2
    * - ``sg13g2_a21oi_1``
      - ``spare_00_06_aoi_0``
-     - 492.960
-     - 1999.620
-     - MX
+     - 498.240
+     - 1935.360
+     - R0
      - 0, 6
    * - ``sg13g2_buf_4``
      - ``spare_00_06_buf_0``
-     - 500.160
-     - 2003.400
+     - 509.280
+     - 1935.360
      - R0
      - 0, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_00_06_flop_0``
-     - 507.360
-     - 1999.620
+     - 513.120
+     - 1946.700
      - MX
      - 0, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_00_06_flop_1``
-     - 478.080
-     - 2010.960
+     - 483.840
+     - 1942.920
      - R0
      - 0, 6
    * - ``sg13g2_inv_1``
      - ``spare_00_06_inv_0``
-     - 495.360
-     - 1999.620
+     - 492.960
+     - 1946.700
      - MX
      - 0, 6
    * - ``sg13g2_inv_1``
      - ``spare_00_06_inv_1``
-     - 493.440
-     - 2003.400
-     - R0
+     - 494.400
+     - 1946.700
+     - MX
      - 0, 6
    * - ``sg13g2_mux2_1``
      - ``spare_00_06_mux_0``
-     - 494.880
-     - 2003.400
+     - 500.640
+     - 1935.360
      - R0
      - 0, 6
    * - ``sg13g2_nand2_1``
      - ``spare_00_06_nand2_0``
-     - 475.200
-     - 1999.620
-     - MX
+     - 480.000
+     - 1942.920
+     - R0
      - 0, 6
    * - ``sg13g2_nand2_1``
      - ``spare_00_06_nand2_1``
-     - 477.120
-     - 1999.620
+     - 475.680
+     - 1939.140
      - MX
      - 0, 6
    * - ``sg13g2_nand2_1``
      - ``spare_00_06_nand2_2``
-     - 479.040
-     - 1999.620
+     - 477.600
+     - 1939.140
      - MX
      - 0, 6
    * - ``sg13g2_nand2_1``
      - ``spare_00_06_nand2_3``
-     - 480.960
-     - 1999.620
-     - MX
+     - 481.920
+     - 1942.920
+     - R0
      - 0, 6
    * - ``sg13g2_nor2_1``
      - ``spare_00_06_nor2_0``
-     - 482.880
-     - 1999.620
+     - 479.520
+     - 1939.140
      - MX
      - 0, 6
    * - ``sg13g2_nor2_1``
      - ``spare_00_06_nor2_1``
-     - 484.800
-     - 1999.620
+     - 481.440
+     - 1939.140
      - MX
      - 0, 6
    * - ``sg13g2_tiehi``
      - ``spare_00_06_tiehi_0``
-     - 499.680
-     - 2010.960
-     - R0
+     - 505.440
+     - 1946.700
+     - MX
      - 0, 6
    * - ``sg13g2_tielo``
      - ``spare_00_06_tielo_0``
-     - 492.000
-     - 2018.520
-     - R0
+     - 495.840
+     - 1946.700
+     - MX
      - 0, 6
    * - ``sg13g2_tielo``
      - ``spare_00_06_tielo_1``
-     - 493.920
-     - 2018.520
-     - R0
+     - 497.760
+     - 1946.700
+     - MX
      - 0, 6
    * - ``sg13g2_tielo``
      - ``spare_00_06_tielo_2``
-     - 495.840
-     - 2018.520
-     - R0
+     - 501.600
+     - 1946.700
+     - MX
      - 0, 6
    * - ``sg13g2_tielo``
      - ``spare_00_06_tielo_3``
-     - 506.880
-     - 2010.960
-     - R0
+     - 503.520
+     - 1946.700
+     - MX
      - 0, 6
    * - ``sg13g2_xor2_1``
      - ``spare_00_06_xor_0``
-     - 499.680
-     - 1999.620
+     - 504.960
+     - 1939.140
      - MX
      - 0, 6
    * - ``sg13g2_buf_4``
      - ``spare_00_07_buf_0``
-     - 502.080
+     - 512.640
+     - 2245.320
+     - R0
+     - 0, 7
+   * - ``sg13g2_dfrbp_1``
+     - ``spare_00_07_flop_0``
+     - 518.880
      - 2241.540
      - MX
      - 0, 7
    * - ``sg13g2_dfrbp_1``
-     - ``spare_00_07_flop_0``
-     - 505.920
-     - 2237.760
-     - R0
-     - 0, 7
-   * - ``sg13g2_dfrbp_1``
      - ``spare_00_07_flop_1``
-     - 476.640
+     - 489.120
      - 2249.100
      - MX
      - 0, 7
    * - ``sg13g2_inv_1``
      - ``spare_00_07_inv_0``
-     - 487.680
-     - 2256.660
+     - 499.200
+     - 2241.540
      - MX
      - 0, 7
    * - ``sg13g2_inv_1``
      - ``spare_00_07_inv_1``
-     - 488.640
-     - 2237.760
-     - R0
+     - 500.640
+     - 2241.540
+     - MX
      - 0, 7
    * - ``sg13g2_mux2_1``
      - ``spare_00_07_mux_0``
-     - 490.560
-     - 2249.100
-     - MX
+     - 505.920
+     - 2245.320
+     - R0
      - 0, 7
    * - ``sg13g2_nand2_1``
      - ``spare_00_07_nand2_0``
-     - 476.640
-     - 2241.540
-     - MX
+     - 489.120
+     - 2245.320
+     - R0
      - 0, 7
    * - ``sg13g2_nand2_1``
      - ``spare_00_07_nand2_1``
-     - 474.720
-     - 2241.540
-     - MX
+     - 491.040
+     - 2245.320
+     - R0
      - 0, 7
    * - ``sg13g2_nand2_1``
      - ``spare_00_07_nand2_2``
-     - 479.040
-     - 2241.540
-     - MX
+     - 492.960
+     - 2245.320
+     - R0
      - 0, 7
    * - ``sg13g2_nand2_1``
      - ``spare_00_07_nand2_3``
-     - 477.120
+     - 494.880
      - 2245.320
      - R0
      - 0, 7
    * - ``sg13g2_nor2_1``
      - ``spare_00_07_nor2_0``
-     - 479.040
+     - 496.800
      - 2245.320
      - R0
      - 0, 7
    * - ``sg13g2_nor2_1``
      - ``spare_00_07_nor2_1``
-     - 480.960
+     - 498.720
      - 2245.320
      - R0
      - 0, 7
    * - ``sg13g2_o21ai_1``
      - ``spare_00_07_oai_0``
-     - 489.120
+     - 503.520
      - 2245.320
      - R0
      - 0, 7
    * - ``sg13g2_tiehi``
      - ``spare_00_07_tiehi_0``
-     - 494.880
-     - 2252.880
-     - R0
+     - 510.720
+     - 2256.660
+     - MX
      - 0, 7
    * - ``sg13g2_tielo``
      - ``spare_00_07_tielo_0``
-     - 487.200
+     - 500.160
      - 2252.880
      - R0
      - 0, 7
    * - ``sg13g2_tielo``
      - ``spare_00_07_tielo_1``
-     - 489.120
-     - 2252.880
+     - 501.600
+     - 2245.320
      - R0
      - 0, 7
    * - ``sg13g2_tielo``
      - ``spare_00_07_tielo_2``
-     - 491.040
-     - 2252.880
-     - R0
+     - 503.520
+     - 2256.660
+     - MX
      - 0, 7
    * - ``sg13g2_tielo``
      - ``spare_00_07_tielo_3``
-     - 492.960
-     - 2252.880
-     - R0
+     - 505.440
+     - 2256.660
+     - MX
      - 0, 7
    * - ``sg13g2_xor2_1``
      - ``spare_00_07_xor_0``
-     - 498.240
+     - 509.760
      - 2237.760
      - R0
      - 0, 7
    * - ``sg13g2_buf_4``
      - ``spare_01_00_buf_0``
-     - 724.800
-     - 502.740
+     - 789.600
+     - 495.180
      - MX
      - 1, 0
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_00_flop_0``
-     - 728.640
-     - 502.740
-     - MX
+     - 793.440
+     - 498.960
+     - R0
      - 1, 0
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_00_flop_1``
-     - 699.360
-     - 506.520
-     - R0
-     - 1, 0
-   * - ``sg13g2_inv_1``
-     - ``spare_01_00_inv_0``
-     - 710.880
-     - 498.960
-     - R0
-     - 1, 0
-   * - ``sg13g2_inv_1``
-     - ``spare_01_00_inv_1``
-     - 712.320
-     - 498.960
-     - R0
-     - 1, 0
-   * - ``sg13g2_mux2_1``
-     - ``spare_01_00_mux_0``
-     - 716.160
+     - 765.600
      - 502.740
      - MX
      - 1, 0
+   * - ``sg13g2_inv_1``
+     - ``spare_01_00_inv_0``
+     - 774.720
+     - 495.180
+     - MX
+     - 1, 0
+   * - ``sg13g2_inv_1``
+     - ``spare_01_00_inv_1``
+     - 778.080
+     - 495.180
+     - MX
+     - 1, 0
+   * - ``sg13g2_mux2_1``
+     - ``spare_01_00_mux_0``
+     - 779.040
+     - 498.960
+     - R0
+     - 1, 0
    * - ``sg13g2_nand2_1``
      - ``spare_01_00_nand2_0``
-     - 696.000
-     - 502.740
+     - 765.120
+     - 495.180
      - MX
      - 1, 0
    * - ``sg13g2_nand2_1``
      - ``spare_01_00_nand2_1``
-     - 700.320
-     - 502.740
-     - MX
+     - 763.200
+     - 498.960
+     - R0
      - 1, 0
    * - ``sg13g2_nand2_1``
      - ``spare_01_00_nand2_2``
-     - 702.240
-     - 502.740
-     - MX
+     - 765.120
+     - 498.960
+     - R0
      - 1, 0
    * - ``sg13g2_nand2_1``
      - ``spare_01_00_nand2_3``
-     - 704.160
-     - 502.740
-     - MX
+     - 767.040
+     - 498.960
+     - R0
      - 1, 0
    * - ``sg13g2_nor2_1``
      - ``spare_01_00_nor2_0``
-     - 706.080
-     - 502.740
-     - MX
+     - 768.960
+     - 498.960
+     - R0
      - 1, 0
    * - ``sg13g2_nor2_1``
      - ``spare_01_00_nor2_1``
-     - 708.000
-     - 502.740
-     - MX
+     - 770.880
+     - 498.960
+     - R0
      - 1, 0
    * - ``sg13g2_o21ai_1``
      - ``spare_01_00_oai_0``
-     - 713.760
-     - 502.740
-     - MX
+     - 776.640
+     - 498.960
+     - R0
      - 1, 0
    * - ``sg13g2_tiehi``
      - ``spare_01_00_tiehi_0``
-     - 720.960
+     - 790.080
      - 498.960
      - R0
      - 1, 0
    * - ``sg13g2_tielo``
      - ``spare_01_00_tielo_0``
-     - 709.920
-     - 502.740
+     - 779.520
+     - 495.180
      - MX
      - 1, 0
    * - ``sg13g2_tielo``
      - ``spare_01_00_tielo_1``
-     - 711.840
-     - 502.740
-     - MX
+     - 774.720
+     - 498.960
+     - R0
      - 1, 0
    * - ``sg13g2_tielo``
      - ``spare_01_00_tielo_2``
-     - 717.120
-     - 498.960
+     - 783.360
+     - 506.520
      - R0
      - 1, 0
    * - ``sg13g2_tielo``
      - ``spare_01_00_tielo_3``
-     - 719.040
-     - 498.960
+     - 785.280
+     - 506.520
      - R0
      - 1, 0
    * - ``sg13g2_xor2_1``
      - ``spare_01_00_xor_0``
-     - 720.960
-     - 502.740
+     - 785.760
+     - 495.180
      - MX
      - 1, 0
    * - ``sg13g2_a21oi_1``
      - ``spare_01_01_aoi_0``
-     - 772.800
+     - 737.280
      - 740.880
      - R0
      - 1, 1
    * - ``sg13g2_buf_4``
      - ``spare_01_01_buf_0``
-     - 780.960
-     - 744.660
-     - MX
+     - 748.320
+     - 740.880
+     - R0
      - 1, 1
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_01_flop_0``
-     - 792.000
+     - 752.160
      - 740.880
      - R0
      - 1, 1
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_01_flop_1``
-     - 759.840
+     - 720.960
      - 744.660
      - MX
      - 1, 1
    * - ``sg13g2_inv_1``
      - ``spare_01_01_inv_0``
-     - 770.880
-     - 733.320
+     - 736.800
+     - 763.560
      - R0
      - 1, 1
    * - ``sg13g2_inv_1``
      - ``spare_01_01_inv_1``
-     - 773.760
-     - 744.660
+     - 749.280
+     - 737.100
      - MX
      - 1, 1
    * - ``sg13g2_mux2_1``
      - ``spare_01_01_mux_0``
-     - 776.640
-     - 737.100
-     - MX
+     - 739.680
+     - 740.880
+     - R0
      - 1, 1
    * - ``sg13g2_nand2_1``
      - ``spare_01_01_nand2_0``
-     - 755.040
-     - 737.100
+     - 719.040
+     - 744.660
      - MX
      - 1, 1
    * - ``sg13g2_nand2_1``
      - ``spare_01_01_nand2_1``
-     - 756.960
+     - 719.520
      - 737.100
      - MX
      - 1, 1
    * - ``sg13g2_nand2_1``
      - ``spare_01_01_nand2_2``
-     - 760.320
-     - 737.100
-     - MX
+     - 723.840
+     - 733.320
+     - R0
      - 1, 1
    * - ``sg13g2_nand2_1``
      - ``spare_01_01_nand2_3``
-     - 762.240
-     - 737.100
-     - MX
+     - 725.760
+     - 733.320
+     - R0
      - 1, 1
    * - ``sg13g2_nor2_1``
      - ``spare_01_01_nor2_0``
-     - 767.520
+     - 727.680
      - 733.320
      - R0
      - 1, 1
    * - ``sg13g2_nor2_1``
      - ``spare_01_01_nor2_1``
-     - 770.880
-     - 737.100
-     - MX
+     - 729.600
+     - 733.320
+     - R0
      - 1, 1
    * - ``sg13g2_tiehi``
      - ``spare_01_01_tiehi_0``
-     - 775.200
-     - 744.660
-     - MX
-     - 1, 1
-   * - ``sg13g2_tielo``
-     - ``spare_01_01_tielo_0``
-     - 773.760
-     - 737.100
-     - MX
-     - 1, 1
-   * - ``sg13g2_tielo``
-     - ``spare_01_01_tielo_1``
-     - 771.360
+     - 744.960
      - 748.440
      - R0
      - 1, 1
    * - ``sg13g2_tielo``
+     - ``spare_01_01_tielo_0``
+     - 733.920
+     - 752.220
+     - MX
+     - 1, 1
+   * - ``sg13g2_tielo``
+     - ``spare_01_01_tielo_1``
+     - 731.520
+     - 733.320
+     - R0
+     - 1, 1
+   * - ``sg13g2_tielo``
      - ``spare_01_01_tielo_2``
-     - 773.280
+     - 739.200
      - 748.440
      - R0
      - 1, 1
    * - ``sg13g2_tielo``
      - ``spare_01_01_tielo_3``
-     - 780.480
-     - 752.220
-     - MX
+     - 741.120
+     - 748.440
+     - R0
      - 1, 1
    * - ``sg13g2_xor2_1``
      - ``spare_01_01_xor_0``
-     - 777.120
-     - 744.660
-     - MX
+     - 744.480
+     - 740.880
+     - R0
      - 1, 1
    * - ``sg13g2_buf_4``
      - ``spare_01_02_buf_0``
-     - 756.000
-     - 994.140
+     - 750.240
+     - 986.580
      - MX
      - 1, 2
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_02_flop_0``
-     - 759.840
-     - 994.140
+     - 754.080
+     - 986.580
      - MX
      - 1, 2
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_02_flop_1``
-     - 730.560
-     - 997.920
+     - 724.800
+     - 990.360
      - R0
      - 1, 2
    * - ``sg13g2_inv_1``
      - ``spare_01_02_inv_0``
-     - 739.680
-     - 986.580
+     - 736.320
+     - 979.020
      - MX
      - 1, 2
    * - ``sg13g2_inv_1``
      - ``spare_01_02_inv_1``
-     - 740.160
-     - 1001.700
-     - MX
+     - 738.720
+     - 990.360
+     - R0
      - 1, 2
    * - ``sg13g2_mux2_1``
      - ``spare_01_02_mux_0``
-     - 747.360
-     - 994.140
+     - 741.600
+     - 986.580
      - MX
      - 1, 2
    * - ``sg13g2_nand2_1``
      - ``spare_01_02_nand2_0``
-     - 727.200
-     - 990.360
+     - 722.400
+     - 982.800
      - R0
      - 1, 2
    * - ``sg13g2_nand2_1``
      - ``spare_01_02_nand2_1``
-     - 729.120
+     - 722.880
      - 990.360
      - R0
      - 1, 2
    * - ``sg13g2_nand2_1``
      - ``spare_01_02_nand2_2``
-     - 731.040
-     - 990.360
+     - 724.320
+     - 982.800
      - R0
      - 1, 2
    * - ``sg13g2_nand2_1``
      - ``spare_01_02_nand2_3``
-     - 732.960
-     - 990.360
+     - 728.160
+     - 997.920
      - R0
      - 1, 2
    * - ``sg13g2_nor2_1``
      - ``spare_01_02_nor2_0``
-     - 734.880
-     - 990.360
-     - R0
+     - 732.480
+     - 979.020
+     - MX
      - 1, 2
    * - ``sg13g2_nor2_1``
      - ``spare_01_02_nor2_1``
-     - 736.800
-     - 990.360
+     - 734.400
+     - 982.800
      - R0
      - 1, 2
    * - ``sg13g2_o21ai_1``
      - ``spare_01_02_oai_0``
-     - 746.400
-     - 990.360
-     - R0
+     - 739.200
+     - 986.580
+     - MX
      - 1, 2
    * - ``sg13g2_tiehi``
      - ``spare_01_02_tiehi_0``
-     - 750.720
-     - 1001.700
+     - 746.880
+     - 994.140
      - MX
      - 1, 2
    * - ``sg13g2_tielo``
      - ``spare_01_02_tielo_0``
-     - 741.600
-     - 1001.700
+     - 734.880
+     - 994.140
      - MX
      - 1, 2
    * - ``sg13g2_tielo``
      - ``spare_01_02_tielo_1``
-     - 743.520
-     - 1001.700
+     - 737.280
+     - 986.580
      - MX
      - 1, 2
    * - ``sg13g2_tielo``
      - ``spare_01_02_tielo_2``
-     - 745.440
-     - 994.140
-     - MX
+     - 742.560
+     - 997.920
+     - R0
      - 1, 2
    * - ``sg13g2_tielo``
      - ``spare_01_02_tielo_3``
-     - 748.800
-     - 1001.700
+     - 743.040
+     - 994.140
      - MX
      - 1, 2
    * - ``sg13g2_xor2_1``
      - ``spare_01_02_xor_0``
-     - 752.160
-     - 994.140
+     - 746.400
+     - 986.580
      - MX
      - 1, 2
    * - ``sg13g2_buf_4``
      - ``spare_01_06_buf_0``
-     - 760.320
-     - 1984.500
+     - 756.000
+     - 1992.060
      - MX
      - 1, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_06_flop_0``
-     - 766.560
-     - 1988.280
-     - R0
+     - 759.840
+     - 1992.060
+     - MX
      - 1, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_06_flop_1``
-     - 734.880
-     - 1988.280
+     - 729.120
+     - 1995.840
      - R0
      - 1, 6
    * - ``sg13g2_inv_1``
      - ``spare_01_06_inv_0``
-     - 746.400
-     - 1980.720
+     - 728.160
+     - 1988.280
      - R0
      - 1, 6
    * - ``sg13g2_inv_1``
      - ``spare_01_06_inv_1``
-     - 747.840
-     - 1980.720
+     - 743.520
+     - 1973.160
      - R0
      - 1, 6
    * - ``sg13g2_mux2_1``
      - ``spare_01_06_mux_0``
-     - 751.680
-     - 1984.500
+     - 747.360
+     - 1992.060
      - MX
      - 1, 6
    * - ``sg13g2_nand2_1``
      - ``spare_01_06_nand2_0``
-     - 732.960
-     - 1988.280
-     - R0
+     - 724.320
+     - 1992.060
+     - MX
      - 1, 6
    * - ``sg13g2_nand2_1``
      - ``spare_01_06_nand2_1``
-     - 732.960
-     - 1980.720
-     - R0
+     - 732.480
+     - 1984.500
+     - MX
      - 1, 6
    * - ``sg13g2_nand2_1``
      - ``spare_01_06_nand2_2``
-     - 732.960
-     - 1984.500
+     - 726.240
+     - 1992.060
      - MX
      - 1, 6
    * - ``sg13g2_nand2_1``
@@ -1013,2107 +1013,2107 @@
      - 1, 6
    * - ``sg13g2_nor2_1``
      - ``spare_01_06_nor2_0``
-     - 742.560
-     - 1980.720
-     - R0
+     - 736.800
+     - 1984.500
+     - MX
      - 1, 6
    * - ``sg13g2_nor2_1``
      - ``spare_01_06_nor2_1``
-     - 744.480
-     - 1980.720
-     - R0
+     - 738.720
+     - 1984.500
+     - MX
      - 1, 6
    * - ``sg13g2_o21ai_1``
      - ``spare_01_06_oai_0``
-     - 749.280
-     - 1980.720
+     - 746.400
+     - 1988.280
      - R0
      - 1, 6
    * - ``sg13g2_tiehi``
      - ``spare_01_06_tiehi_0``
-     - 756.480
-     - 1995.840
-     - R0
+     - 754.080
+     - 1999.620
+     - MX
      - 1, 6
    * - ``sg13g2_tielo``
      - ``spare_01_06_tielo_0``
-     - 745.920
-     - 1984.500
-     - MX
+     - 741.120
+     - 2003.400
+     - R0
      - 1, 6
    * - ``sg13g2_tielo``
      - ``spare_01_06_tielo_1``
-     - 747.360
-     - 1992.060
-     - MX
+     - 744.960
+     - 2003.400
+     - R0
      - 1, 6
    * - ``sg13g2_tielo``
      - ``spare_01_06_tielo_2``
-     - 749.280
-     - 1992.060
-     - MX
+     - 746.880
+     - 2003.400
+     - R0
      - 1, 6
    * - ``sg13g2_tielo``
      - ``spare_01_06_tielo_3``
-     - 751.200
-     - 1992.060
-     - MX
+     - 748.800
+     - 2003.400
+     - R0
      - 1, 6
    * - ``sg13g2_xor2_1``
      - ``spare_01_06_xor_0``
-     - 756.480
-     - 1984.500
+     - 752.160
+     - 1992.060
      - MX
      - 1, 6
    * - ``sg13g2_a21oi_1``
      - ``spare_01_07_aoi_0``
-     - 747.840
-     - 2260.440
-     - R0
+     - 745.440
+     - 2233.980
+     - MX
      - 1, 7
    * - ``sg13g2_buf_4``
      - ``spare_01_07_buf_0``
-     - 751.200
-     - 2249.100
-     - MX
+     - 756.480
+     - 2252.880
+     - R0
      - 1, 7
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_07_flop_0``
-     - 755.040
-     - 2241.540
-     - MX
+     - 758.880
+     - 2237.760
+     - R0
      - 1, 7
    * - ``sg13g2_dfrbp_1``
      - ``spare_01_07_flop_1``
-     - 725.760
-     - 2256.660
-     - MX
-     - 1, 7
-   * - ``sg13g2_inv_1``
-     - ``spare_01_07_inv_0``
-     - 749.760
-     - 2249.100
-     - MX
-     - 1, 7
-   * - ``sg13g2_inv_1``
-     - ``spare_01_07_inv_1``
-     - 731.520
-     - 2249.100
-     - MX
-     - 1, 7
-   * - ``sg13g2_mux2_1``
-     - ``spare_01_07_mux_0``
-     - 742.560
+     - 731.040
      - 2245.320
      - R0
      - 1, 7
+   * - ``sg13g2_inv_1``
+     - ``spare_01_07_inv_0``
+     - 729.600
+     - 2245.320
+     - R0
+     - 1, 7
+   * - ``sg13g2_inv_1``
+     - ``spare_01_07_inv_1``
+     - 743.520
+     - 2252.880
+     - R0
+     - 1, 7
+   * - ``sg13g2_mux2_1``
+     - ``spare_01_07_mux_0``
+     - 747.840
+     - 2241.540
+     - MX
+     - 1, 7
    * - ``sg13g2_nand2_1``
      - ``spare_01_07_nand2_0``
-     - 722.880
+     - 730.560
      - 2233.980
      - MX
      - 1, 7
    * - ``sg13g2_nand2_1``
      - ``spare_01_07_nand2_1``
-     - 724.800
+     - 728.160
      - 2237.760
      - R0
      - 1, 7
    * - ``sg13g2_nand2_1``
      - ``spare_01_07_nand2_2``
-     - 729.600
-     - 2233.980
-     - MX
+     - 723.840
+     - 2245.320
+     - R0
      - 1, 7
    * - ``sg13g2_nand2_1``
      - ``spare_01_07_nand2_3``
-     - 710.880
-     - 2245.320
+     - 733.440
+     - 2237.760
      - R0
      - 1, 7
    * - ``sg13g2_nor2_1``
      - ``spare_01_07_nor2_0``
-     - 726.720
-     - 2233.980
+     - 745.920
+     - 2241.540
      - MX
      - 1, 7
    * - ``sg13g2_nor2_1``
      - ``spare_01_07_nor2_1``
-     - 735.840
-     - 2233.980
+     - 740.640
+     - 2249.100
      - MX
      - 1, 7
    * - ``sg13g2_tiehi``
      - ``spare_01_07_tiehi_0``
-     - 747.360
-     - 2264.220
-     - MX
-     - 1, 7
-   * - ``sg13g2_tielo``
-     - ``spare_01_07_tielo_0``
-     - 738.720
+     - 752.640
      - 2252.880
      - R0
      - 1, 7
    * - ``sg13g2_tielo``
-     - ``spare_01_07_tielo_1``
-     - 755.040
+     - ``spare_01_07_tielo_0``
+     - 741.600
      - 2260.440
+     - R0
+     - 1, 7
+   * - ``sg13g2_tielo``
+     - ``spare_01_07_tielo_1``
+     - 744.960
+     - 2252.880
      - R0
      - 1, 7
    * - ``sg13g2_tielo``
      - ``spare_01_07_tielo_2``
-     - 745.440
-     - 2241.540
-     - MX
+     - 749.760
+     - 2252.880
+     - R0
      - 1, 7
    * - ``sg13g2_tielo``
      - ``spare_01_07_tielo_3``
-     - 753.120
-     - 2260.440
-     - R0
+     - 747.840
+     - 2249.100
+     - MX
      - 1, 7
    * - ``sg13g2_xor2_1``
      - ``spare_01_07_xor_0``
-     - 747.360
-     - 2241.540
+     - 751.680
+     - 2249.100
      - MX
      - 1, 7
    * - ``sg13g2_a21oi_1``
      - ``spare_02_04_aoi_0``
-     - 1052.160
+     - 1053.600
      - 1489.320
      - R0
      - 2, 4
    * - ``sg13g2_buf_4``
      - ``spare_02_04_buf_0``
-     - 1061.760
-     - 1493.100
-     - MX
+     - 1072.800
+     - 1489.320
+     - R0
      - 2, 4
    * - ``sg13g2_dfrbp_1``
      - ``spare_02_04_flop_0``
-     - 1076.640
+     - 1069.440
      - 1485.540
      - MX
      - 2, 4
    * - ``sg13g2_dfrbp_1``
      - ``spare_02_04_flop_1``
-     - 1038.240
+     - 1040.160
      - 1493.100
      - MX
      - 2, 4
    * - ``sg13g2_inv_1``
      - ``spare_02_04_inv_0``
-     - 1049.760
-     - 1485.540
-     - MX
+     - 1054.080
+     - 1481.760
+     - R0
      - 2, 4
    * - ``sg13g2_inv_1``
      - ``spare_02_04_inv_1``
-     - 1051.200
+     - 1049.760
      - 1485.540
      - MX
      - 2, 4
    * - ``sg13g2_mux2_1``
      - ``spare_02_04_mux_0``
-     - 1055.040
+     - 1061.280
      - 1485.540
      - MX
      - 2, 4
    * - ``sg13g2_nand2_1``
      - ``spare_02_04_nand2_0``
-     - 1038.240
-     - 1489.320
-     - R0
-     - 2, 4
-   * - ``sg13g2_nand2_1``
-     - ``spare_02_04_nand2_1``
      - 1040.160
      - 1489.320
      - R0
      - 2, 4
    * - ``sg13g2_nand2_1``
-     - ``spare_02_04_nand2_2``
+     - ``spare_02_04_nand2_1``
      - 1042.080
      - 1489.320
      - R0
      - 2, 4
    * - ``sg13g2_nand2_1``
-     - ``spare_02_04_nand2_3``
+     - ``spare_02_04_nand2_2``
      - 1044.000
      - 1489.320
      - R0
      - 2, 4
-   * - ``sg13g2_nor2_1``
-     - ``spare_02_04_nor2_0``
+   * - ``sg13g2_nand2_1``
+     - ``spare_02_04_nand2_3``
      - 1045.920
      - 1489.320
      - R0
      - 2, 4
    * - ``sg13g2_nor2_1``
-     - ``spare_02_04_nor2_1``
+     - ``spare_02_04_nor2_0``
      - 1047.840
+     - 1489.320
+     - R0
+     - 2, 4
+   * - ``sg13g2_nor2_1``
+     - ``spare_02_04_nor2_1``
+     - 1049.760
      - 1489.320
      - R0
      - 2, 4
    * - ``sg13g2_tiehi``
      - ``spare_02_04_tiehi_0``
-     - 1056.000
-     - 1493.100
-     - MX
+     - 1058.400
+     - 1496.880
+     - R0
      - 2, 4
    * - ``sg13g2_tielo``
      - ``spare_02_04_tielo_0``
-     - 1050.240
+     - 1051.680
      - 1489.320
      - R0
      - 2, 4
    * - ``sg13g2_tielo``
      - ``spare_02_04_tielo_1``
-     - 1051.680
+     - 1052.640
      - 1496.880
      - R0
      - 2, 4
    * - ``sg13g2_tielo``
      - ``spare_02_04_tielo_2``
-     - 1052.160
-     - 1493.100
-     - MX
+     - 1054.560
+     - 1496.880
+     - R0
      - 2, 4
    * - ``sg13g2_tielo``
      - ``spare_02_04_tielo_3``
-     - 1054.080
-     - 1493.100
-     - MX
+     - 1056.480
+     - 1496.880
+     - R0
      - 2, 4
    * - ``sg13g2_xor2_1``
      - ``spare_02_04_xor_0``
-     - 1057.920
-     - 1493.100
+     - 1051.200
+     - 1485.540
      - MX
      - 2, 4
    * - ``sg13g2_a21oi_1``
      - ``spare_02_06_aoi_0``
-     - 990.240
-     - 1995.840
-     - R0
+     - 988.800
+     - 1992.060
+     - MX
      - 2, 6
    * - ``sg13g2_buf_4``
      - ``spare_02_06_buf_0``
-     - 1001.280
-     - 1995.840
-     - R0
+     - 999.840
+     - 1992.060
+     - MX
      - 2, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_02_06_flop_0``
-     - 1005.120
+     - 1006.080
      - 1995.840
      - R0
      - 2, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_02_06_flop_1``
-     - 975.840
-     - 1995.840
-     - R0
-     - 2, 6
-   * - ``sg13g2_inv_1``
-     - ``spare_02_06_inv_0``
-     - 984.960
-     - 1984.500
+     - 974.400
+     - 1999.620
      - MX
      - 2, 6
    * - ``sg13g2_inv_1``
+     - ``spare_02_06_inv_0``
+     - 985.920
+     - 2003.400
+     - R0
+     - 2, 6
+   * - ``sg13g2_inv_1``
      - ``spare_02_06_inv_1``
-     - 986.400
-     - 1984.500
+     - 987.360
+     - 1992.060
      - MX
      - 2, 6
    * - ``sg13g2_mux2_1``
      - ``spare_02_06_mux_0``
-     - 992.640
-     - 1995.840
-     - R0
+     - 991.200
+     - 1992.060
+     - MX
      - 2, 6
    * - ``sg13g2_nand2_1``
      - ``spare_02_06_nand2_0``
-     - 972.000
+     - 972.480
      - 1999.620
      - MX
      - 2, 6
    * - ``sg13g2_nand2_1``
      - ``spare_02_06_nand2_1``
-     - 970.080
-     - 1995.840
+     - 976.320
+     - 1988.280
      - R0
      - 2, 6
    * - ``sg13g2_nand2_1``
      - ``spare_02_06_nand2_2``
-     - 972.000
-     - 1995.840
+     - 978.240
+     - 1988.280
      - R0
      - 2, 6
    * - ``sg13g2_nand2_1``
      - ``spare_02_06_nand2_3``
-     - 980.640
-     - 1988.280
-     - R0
+     - 979.200
+     - 1992.060
+     - MX
      - 2, 6
    * - ``sg13g2_nor2_1``
      - ``spare_02_06_nor2_0``
-     - 983.040
-     - 2010.960
-     - R0
+     - 981.120
+     - 1992.060
+     - MX
      - 2, 6
    * - ``sg13g2_nor2_1``
      - ``spare_02_06_nor2_1``
-     - 987.840
-     - 1984.500
+     - 984.960
+     - 1992.060
      - MX
      - 2, 6
    * - ``sg13g2_tiehi``
      - ``spare_02_06_tiehi_0``
-     - 996.480
-     - 2003.400
-     - R0
+     - 994.560
+     - 1999.620
+     - MX
      - 2, 6
    * - ``sg13g2_tielo``
      - ``spare_02_06_tielo_0``
-     - 986.880
+     - 988.320
      - 2003.400
      - R0
      - 2, 6
    * - ``sg13g2_tielo``
      - ``spare_02_06_tielo_1``
-     - 990.720
-     - 2003.400
-     - R0
+     - 988.800
+     - 1999.620
+     - MX
      - 2, 6
    * - ``sg13g2_tielo``
      - ``spare_02_06_tielo_2``
-     - 992.640
-     - 2003.400
-     - R0
+     - 990.720
+     - 1999.620
+     - MX
      - 2, 6
    * - ``sg13g2_tielo``
      - ``spare_02_06_tielo_3``
-     - 994.560
-     - 2003.400
-     - R0
+     - 992.640
+     - 1999.620
+     - MX
      - 2, 6
    * - ``sg13g2_xor2_1``
      - ``spare_02_06_xor_0``
-     - 997.440
-     - 1995.840
-     - R0
+     - 996.000
+     - 1992.060
+     - MX
      - 2, 6
    * - ``sg13g2_buf_4``
      - ``spare_02_07_buf_0``
-     - 1009.440
-     - 2237.760
-     - R0
+     - 1002.720
+     - 2241.540
+     - MX
      - 2, 7
    * - ``sg13g2_dfrbp_1``
      - ``spare_02_07_flop_0``
-     - 1013.280
+     - 1006.560
      - 2237.760
      - R0
      - 2, 7
    * - ``sg13g2_dfrbp_1``
      - ``spare_02_07_flop_1``
-     - 984.960
-     - 2241.540
+     - 977.280
+     - 2249.100
      - MX
      - 2, 7
    * - ``sg13g2_inv_1``
      - ``spare_02_07_inv_0``
-     - 992.640
+     - 980.160
      - 2230.200
      - R0
      - 2, 7
    * - ``sg13g2_inv_1``
      - ``spare_02_07_inv_1``
-     - 998.400
-     - 2230.200
+     - 998.880
+     - 2237.760
      - R0
      - 2, 7
    * - ``sg13g2_mux2_1``
      - ``spare_02_07_mux_0``
-     - 1000.800
-     - 2233.980
-     - MX
+     - 994.080
+     - 2237.760
+     - R0
      - 2, 7
    * - ``sg13g2_nand2_1``
      - ``spare_02_07_nand2_0``
-     - 978.240
-     - 2241.540
-     - MX
-     - 2, 7
-   * - ``sg13g2_nand2_1``
-     - ``spare_02_07_nand2_1``
-     - 982.560
+     - 970.560
      - 2245.320
      - R0
      - 2, 7
    * - ``sg13g2_nand2_1``
+     - ``spare_02_07_nand2_1``
+     - 975.840
+     - 2233.980
+     - MX
+     - 2, 7
+   * - ``sg13g2_nand2_1``
      - ``spare_02_07_nand2_2``
-     - 987.840
+     - 972.480
      - 2245.320
      - R0
      - 2, 7
    * - ``sg13g2_nand2_1``
      - ``spare_02_07_nand2_3``
-     - 979.200
-     - 2233.980
+     - 976.800
+     - 2241.540
      - MX
      - 2, 7
    * - ``sg13g2_nor2_1``
      - ``spare_02_07_nor2_0``
-     - 984.480
-     - 2245.320
-     - R0
+     - 978.720
+     - 2241.540
+     - MX
      - 2, 7
    * - ``sg13g2_nor2_1``
      - ``spare_02_07_nor2_1``
-     - 983.040
+     - 980.640
      - 2241.540
      - MX
      - 2, 7
    * - ``sg13g2_o21ai_1``
      - ``spare_02_07_oai_0``
-     - 998.400
+     - 991.680
      - 2233.980
      - MX
      - 2, 7
    * - ``sg13g2_tiehi``
      - ``spare_02_07_tiehi_0``
-     - 1004.160
-     - 2245.320
-     - R0
-     - 2, 7
-   * - ``sg13g2_tielo``
-     - ``spare_02_07_tielo_0``
-     - 997.920
+     - 995.520
      - 2249.100
      - MX
      - 2, 7
    * - ``sg13g2_tielo``
+     - ``spare_02_07_tielo_0``
+     - 989.760
+     - 2233.980
+     - MX
+     - 2, 7
+   * - ``sg13g2_tielo``
      - ``spare_02_07_tielo_1``
-     - 998.400
-     - 2245.320
-     - R0
+     - 993.120
+     - 2256.660
+     - MX
      - 2, 7
    * - ``sg13g2_tielo``
      - ``spare_02_07_tielo_2``
-     - 1000.320
-     - 2245.320
-     - R0
+     - 991.680
+     - 2249.100
+     - MX
      - 2, 7
    * - ``sg13g2_tielo``
      - ``spare_02_07_tielo_3``
-     - 1002.240
-     - 2245.320
-     - R0
+     - 993.600
+     - 2249.100
+     - MX
      - 2, 7
    * - ``sg13g2_xor2_1``
      - ``spare_02_07_xor_0``
-     - 1005.600
+     - 990.240
      - 2237.760
      - R0
      - 2, 7
    * - ``sg13g2_a21oi_1``
      - ``spare_03_03_aoi_0``
-     - 1232.160
+     - 1237.440
      - 1239.840
      - R0
      - 3, 3
    * - ``sg13g2_buf_4``
      - ``spare_03_03_buf_0``
-     - 1247.040
-     - 1236.060
+     - 1249.440
+     - 1243.620
      - MX
      - 3, 3
    * - ``sg13g2_dfrbp_1``
      - ``spare_03_03_flop_0``
-     - 1248.480
-     - 1239.840
-     - R0
+     - 1253.280
+     - 1243.620
+     - MX
      - 3, 3
    * - ``sg13g2_dfrbp_1``
      - ``spare_03_03_flop_1``
      - 1224.000
-     - 1243.620
+     - 1251.180
      - MX
      - 3, 3
    * - ``sg13g2_inv_1``
      - ``spare_03_03_inv_0``
-     - 1233.120
-     - 1247.400
-     - R0
+     - 1225.920
+     - 1243.620
+     - MX
      - 3, 3
    * - ``sg13g2_inv_1``
      - ``spare_03_03_inv_1``
-     - 1238.880
-     - 1232.280
-     - R0
-     - 3, 3
-   * - ``sg13g2_mux2_1``
-     - ``spare_03_03_mux_0``
-     - 1240.800
+     - 1240.320
      - 1236.060
      - MX
      - 3, 3
-   * - ``sg13g2_nand2_1``
-     - ``spare_03_03_nand2_0``
-     - 1220.160
+   * - ``sg13g2_mux2_1``
+     - ``spare_03_03_mux_0``
+     - 1244.160
      - 1243.620
      - MX
      - 3, 3
    * - ``sg13g2_nand2_1``
-     - ``spare_03_03_nand2_1``
+     - ``spare_03_03_nand2_0``
      - 1222.080
-     - 1228.500
+     - 1251.180
      - MX
+     - 3, 3
+   * - ``sg13g2_nand2_1``
+     - ``spare_03_03_nand2_1``
+     - 1225.920
+     - 1254.960
+     - R0
      - 3, 3
    * - ``sg13g2_nand2_1``
      - ``spare_03_03_nand2_2``
-     - 1227.360
-     - 1228.500
-     - MX
+     - 1228.320
+     - 1232.280
+     - R0
      - 3, 3
    * - ``sg13g2_nand2_1``
      - ``spare_03_03_nand2_3``
-     - 1229.280
-     - 1228.500
-     - MX
+     - 1223.520
+     - 1239.840
+     - R0
      - 3, 3
    * - ``sg13g2_nor2_1``
      - ``spare_03_03_nor2_0``
-     - 1230.720
-     - 1236.060
-     - MX
+     - 1232.160
+     - 1232.280
+     - R0
      - 3, 3
    * - ``sg13g2_nor2_1``
      - ``spare_03_03_nor2_1``
-     - 1228.320
+     - 1225.440
      - 1239.840
      - R0
      - 3, 3
    * - ``sg13g2_tiehi``
      - ``spare_03_03_tiehi_0``
-     - 1246.560
-     - 1239.840
-     - R0
+     - 1243.680
+     - 1251.180
+     - MX
      - 3, 3
    * - ``sg13g2_tielo``
      - ``spare_03_03_tielo_0``
-     - 1235.040
-     - 1247.400
-     - R0
-     - 3, 3
-   * - ``sg13g2_tielo``
-     - ``spare_03_03_tielo_1``
-     - 1232.640
+     - 1236.480
      - 1236.060
      - MX
      - 3, 3
    * - ``sg13g2_tielo``
+     - ``spare_03_03_tielo_1``
+     - 1238.400
+     - 1251.180
+     - MX
+     - 3, 3
+   * - ``sg13g2_tielo``
      - ``spare_03_03_tielo_2``
-     - 1236.960
+     - 1235.040
      - 1247.400
      - R0
      - 3, 3
    * - ``sg13g2_tielo``
      - ``spare_03_03_tielo_3``
-     - 1241.280
-     - 1228.500
-     - MX
+     - 1236.960
+     - 1247.400
+     - R0
      - 3, 3
    * - ``sg13g2_xor2_1``
      - ``spare_03_03_xor_0``
-     - 1236.960
+     - 1242.240
      - 1236.060
      - MX
      - 3, 3
    * - ``sg13g2_buf_4``
      - ``spare_03_04_buf_0``
-     - 1249.920
-     - 1500.660
+     - 1253.760
+     - 1493.100
      - MX
      - 3, 4
    * - ``sg13g2_dfrbp_1``
      - ``spare_03_04_flop_0``
-     - 1253.760
-     - 1500.660
+     - 1257.600
+     - 1485.540
      - MX
      - 3, 4
    * - ``sg13g2_dfrbp_1``
      - ``spare_03_04_flop_1``
-     - 1224.480
-     - 1504.440
+     - 1228.320
+     - 1489.320
      - R0
      - 3, 4
    * - ``sg13g2_inv_1``
      - ``spare_03_04_inv_0``
-     - 1236.000
-     - 1493.100
-     - MX
+     - 1252.320
+     - 1481.760
+     - R0
      - 3, 4
    * - ``sg13g2_inv_1``
      - ``spare_03_04_inv_1``
-     - 1238.400
-     - 1504.440
-     - R0
+     - 1246.080
+     - 1477.980
+     - MX
      - 3, 4
    * - ``sg13g2_mux2_1``
      - ``spare_03_04_mux_0``
-     - 1241.280
-     - 1500.660
+     - 1245.120
+     - 1485.540
      - MX
      - 3, 4
    * - ``sg13g2_nand2_1``
      - ``spare_03_04_nand2_0``
-     - 1222.560
-     - 1504.440
+     - 1226.400
+     - 1489.320
      - R0
      - 3, 4
    * - ``sg13g2_nand2_1``
      - ``spare_03_04_nand2_1``
-     - 1216.800
-     - 1504.440
-     - R0
+     - 1222.080
+     - 1485.540
+     - MX
      - 3, 4
    * - ``sg13g2_nand2_1``
      - ``spare_03_04_nand2_2``
-     - 1222.560
-     - 1500.660
+     - 1224.000
+     - 1485.540
      - MX
      - 3, 4
    * - ``sg13g2_nand2_1``
      - ``spare_03_04_nand2_3``
-     - 1230.240
-     - 1508.220
+     - 1225.920
+     - 1485.540
      - MX
      - 3, 4
    * - ``sg13g2_nor2_1``
      - ``spare_03_04_nor2_0``
-     - 1232.160
-     - 1493.100
-     - MX
+     - 1229.760
+     - 1481.760
+     - R0
      - 3, 4
    * - ``sg13g2_nor2_1``
      - ``spare_03_04_nor2_1``
-     - 1234.080
-     - 1496.880
+     - 1231.680
+     - 1481.760
      - R0
      - 3, 4
    * - ``sg13g2_o21ai_1``
      - ``spare_03_04_oai_0``
-     - 1238.880
-     - 1496.880
-     - R0
+     - 1242.720
+     - 1485.540
+     - MX
      - 3, 4
    * - ``sg13g2_tiehi``
      - ``spare_03_04_tiehi_0``
-     - 1246.080
-     - 1512.000
+     - 1249.920
+     - 1496.880
      - R0
      - 3, 4
    * - ``sg13g2_tielo``
      - ``spare_03_04_tielo_0``
-     - 1235.040
-     - 1508.220
+     - 1238.880
+     - 1485.540
      - MX
      - 3, 4
    * - ``sg13g2_tielo``
      - ``spare_03_04_tielo_1``
-     - 1236.960
-     - 1508.220
+     - 1240.800
+     - 1485.540
      - MX
      - 3, 4
    * - ``sg13g2_tielo``
      - ``spare_03_04_tielo_2``
-     - 1242.240
+     - 1246.080
      - 1496.880
      - R0
      - 3, 4
    * - ``sg13g2_tielo``
      - ``spare_03_04_tielo_3``
-     - 1244.160
+     - 1248.000
      - 1496.880
      - R0
      - 3, 4
    * - ``sg13g2_xor2_1``
      - ``spare_03_04_xor_0``
-     - 1246.080
-     - 1500.660
+     - 1249.920
+     - 1493.100
      - MX
      - 3, 4
    * - ``sg13g2_a21oi_1``
      - ``spare_03_05_aoi_0``
-     - 1235.520
-     - 1746.360
-     - R0
+     - 1237.920
+     - 1697.220
+     - MX
      - 3, 5
    * - ``sg13g2_buf_4``
      - ``spare_03_05_buf_0``
-     - 1247.520
-     - 1746.360
+     - 1250.880
+     - 1693.440
      - R0
      - 3, 5
    * - ``sg13g2_dfrbp_1``
      - ``spare_03_05_flop_0``
-     - 1251.360
-     - 1746.360
+     - 1254.720
+     - 1693.440
      - R0
      - 3, 5
    * - ``sg13g2_dfrbp_1``
      - ``spare_03_05_flop_1``
-     - 1223.040
-     - 1750.140
-     - MX
+     - 1225.440
+     - 1693.440
+     - R0
      - 3, 5
    * - ``sg13g2_inv_1``
      - ``spare_03_05_inv_0``
-     - 1233.600
-     - 1753.920
-     - R0
+     - 1242.240
+     - 1682.100
+     - MX
      - 3, 5
    * - ``sg13g2_inv_1``
      - ``spare_03_05_inv_1``
-     - 1244.160
-     - 1746.360
-     - R0
+     - 1237.440
+     - 1682.100
+     - MX
      - 3, 5
    * - ``sg13g2_mux2_1``
      - ``spare_03_05_mux_0``
-     - 1239.840
-     - 1742.580
-     - MX
+     - 1245.600
+     - 1693.440
+     - R0
      - 3, 5
    * - ``sg13g2_nand2_1``
      - ``spare_03_05_nand2_0``
      - 1219.680
-     - 1746.360
+     - 1693.440
      - R0
      - 3, 5
    * - ``sg13g2_nand2_1``
      - ``spare_03_05_nand2_1``
-     - 1221.600
-     - 1746.360
-     - R0
+     - 1224.480
+     - 1689.660
+     - MX
      - 3, 5
    * - ``sg13g2_nand2_1``
      - ``spare_03_05_nand2_2``
-     - 1223.520
-     - 1746.360
-     - R0
+     - 1226.400
+     - 1689.660
+     - MX
      - 3, 5
    * - ``sg13g2_nand2_1``
      - ``spare_03_05_nand2_3``
-     - 1225.920
-     - 1742.580
-     - MX
+     - 1223.520
+     - 1693.440
+     - R0
      - 3, 5
    * - ``sg13g2_nor2_1``
      - ``spare_03_05_nor2_0``
-     - 1227.840
-     - 1742.580
-     - MX
+     - 1232.640
+     - 1685.880
+     - R0
      - 3, 5
    * - ``sg13g2_nor2_1``
      - ``spare_03_05_nor2_1``
-     - 1229.760
-     - 1742.580
-     - MX
+     - 1234.560
+     - 1685.880
+     - R0
      - 3, 5
    * - ``sg13g2_tiehi``
      - ``spare_03_05_tiehi_0``
-     - 1244.640
-     - 1757.700
-     - MX
+     - 1249.920
+     - 1701.000
+     - R0
      - 3, 5
    * - ``sg13g2_tielo``
      - ``spare_03_05_tielo_0``
-     - 1234.080
-     - 1757.700
+     - 1239.360
+     - 1704.780
      - MX
      - 3, 5
    * - ``sg13g2_tielo``
      - ``spare_03_05_tielo_1``
-     - 1233.600
-     - 1746.360
-     - R0
+     - 1241.280
+     - 1704.780
+     - MX
      - 3, 5
    * - ``sg13g2_tielo``
      - ``spare_03_05_tielo_2``
-     - 1240.800
-     - 1750.140
+     - 1243.200
+     - 1704.780
      - MX
      - 3, 5
    * - ``sg13g2_tielo``
      - ``spare_03_05_tielo_3``
-     - 1242.720
-     - 1750.140
+     - 1245.120
+     - 1689.660
      - MX
      - 3, 5
    * - ``sg13g2_xor2_1``
      - ``spare_03_05_xor_0``
      - 1247.040
-     - 1738.800
+     - 1685.880
      - R0
      - 3, 5
    * - ``sg13g2_buf_4``
      - ``spare_03_06_buf_0``
-     - 1239.360
-     - 1961.820
+     - 1250.400
+     - 1992.060
      - MX
      - 3, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_03_06_flop_0``
-     - 1243.200
-     - 1961.820
+     - 1254.240
+     - 1992.060
      - MX
      - 3, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_03_06_flop_1``
-     - 1213.920
-     - 1961.820
+     - 1224.960
+     - 1992.060
      - MX
      - 3, 6
    * - ``sg13g2_inv_1``
      - ``spare_03_06_inv_0``
-     - 1224.960
-     - 1973.160
-     - R0
+     - 1236.480
+     - 1984.500
+     - MX
      - 3, 6
    * - ``sg13g2_inv_1``
      - ``spare_03_06_inv_1``
-     - 1233.120
-     - 1954.260
+     - 1237.920
+     - 1984.500
      - MX
      - 3, 6
    * - ``sg13g2_mux2_1``
      - ``spare_03_06_mux_0``
-     - 1234.080
-     - 1961.820
+     - 1241.760
+     - 1992.060
      - MX
      - 3, 6
    * - ``sg13g2_nand2_1``
      - ``spare_03_06_nand2_0``
-     - 1208.160
-     - 1961.820
-     - MX
+     - 1224.000
+     - 1988.280
+     - R0
      - 3, 6
    * - ``sg13g2_nand2_1``
      - ``spare_03_06_nand2_1``
-     - 1210.080
-     - 1961.820
+     - 1214.880
+     - 1992.060
      - MX
      - 3, 6
    * - ``sg13g2_nand2_1``
      - ``spare_03_06_nand2_2``
-     - 1212.000
-     - 1961.820
+     - 1216.800
+     - 1992.060
      - MX
      - 3, 6
    * - ``sg13g2_nand2_1``
      - ``spare_03_06_nand2_3``
-     - 1219.680
-     - 1958.040
+     - 1227.840
+     - 1988.280
      - R0
      - 3, 6
    * - ``sg13g2_nor2_1``
      - ``spare_03_06_nor2_0``
-     - 1221.600
-     - 1958.040
+     - 1229.760
+     - 1988.280
      - R0
      - 3, 6
    * - ``sg13g2_nor2_1``
      - ``spare_03_06_nor2_1``
-     - 1223.520
-     - 1958.040
+     - 1231.680
+     - 1988.280
      - R0
      - 3, 6
    * - ``sg13g2_o21ai_1``
      - ``spare_03_06_oai_0``
-     - 1229.280
-     - 1958.040
-     - R0
+     - 1239.360
+     - 1992.060
+     - MX
      - 3, 6
    * - ``sg13g2_tiehi``
      - ``spare_03_06_tiehi_0``
-     - 1235.520
-     - 1969.380
+     - 1245.120
+     - 1999.620
      - MX
      - 3, 6
    * - ``sg13g2_tielo``
      - ``spare_03_06_tielo_0``
-     - 1224.480
-     - 1969.380
-     - MX
+     - 1238.880
+     - 1988.280
+     - R0
      - 3, 6
    * - ``sg13g2_tielo``
      - ``spare_03_06_tielo_1``
-     - 1229.760
-     - 1969.380
-     - MX
+     - 1232.160
+     - 1995.840
+     - R0
      - 3, 6
    * - ``sg13g2_tielo``
      - ``spare_03_06_tielo_2``
-     - 1231.680
-     - 1969.380
-     - MX
+     - 1240.800
+     - 1988.280
+     - R0
      - 3, 6
    * - ``sg13g2_tielo``
      - ``spare_03_06_tielo_3``
-     - 1233.600
-     - 1969.380
+     - 1243.200
+     - 1999.620
      - MX
      - 3, 6
    * - ``sg13g2_xor2_1``
      - ``spare_03_06_xor_0``
-     - 1235.520
-     - 1958.040
-     - R0
+     - 1246.560
+     - 1992.060
+     - MX
      - 3, 6
    * - ``sg13g2_a21oi_1``
      - ``spare_03_07_aoi_0``
-     - 1232.160
-     - 2237.760
-     - R0
-     - 3, 7
-   * - ``sg13g2_buf_4``
-     - ``spare_03_07_buf_0``
-     - 1243.200
-     - 2237.760
-     - R0
-     - 3, 7
-   * - ``sg13g2_dfrbp_1``
-     - ``spare_03_07_flop_0``
-     - 1247.040
-     - 2237.760
-     - R0
-     - 3, 7
-   * - ``sg13g2_dfrbp_1``
-     - ``spare_03_07_flop_1``
-     - 1217.760
+     - 1244.160
      - 2241.540
      - MX
      - 3, 7
-   * - ``sg13g2_inv_1``
-     - ``spare_03_07_inv_0``
-     - 1228.320
-     - 2245.320
-     - R0
+   * - ``sg13g2_buf_4``
+     - ``spare_03_07_buf_0``
+     - 1255.200
+     - 2241.540
+     - MX
      - 3, 7
-   * - ``sg13g2_inv_1``
-     - ``spare_03_07_inv_1``
+   * - ``sg13g2_dfrbp_1``
+     - ``spare_03_07_flop_0``
+     - 1259.040
+     - 2241.540
+     - MX
+     - 3, 7
+   * - ``sg13g2_dfrbp_1``
+     - ``spare_03_07_flop_1``
      - 1229.760
      - 2245.320
      - R0
      - 3, 7
+   * - ``sg13g2_inv_1``
+     - ``spare_03_07_inv_0``
+     - 1243.680
+     - 2233.980
+     - MX
+     - 3, 7
+   * - ``sg13g2_inv_1``
+     - ``spare_03_07_inv_1``
+     - 1234.560
+     - 2241.540
+     - MX
+     - 3, 7
    * - ``sg13g2_mux2_1``
      - ``spare_03_07_mux_0``
-     - 1234.560
-     - 2237.760
-     - R0
+     - 1246.560
+     - 2241.540
+     - MX
      - 3, 7
    * - ``sg13g2_nand2_1``
      - ``spare_03_07_nand2_0``
-     - 1213.440
+     - 1226.400
      - 2237.760
      - R0
      - 3, 7
    * - ``sg13g2_nand2_1``
      - ``spare_03_07_nand2_1``
-     - 1215.360
-     - 2237.760
-     - R0
+     - 1230.240
+     - 2233.980
+     - MX
      - 3, 7
    * - ``sg13g2_nand2_1``
      - ``spare_03_07_nand2_2``
-     - 1217.280
-     - 2237.760
-     - R0
+     - 1233.600
+     - 2249.100
+     - MX
      - 3, 7
    * - ``sg13g2_nand2_1``
      - ``spare_03_07_nand2_3``
-     - 1219.200
-     - 2237.760
-     - R0
+     - 1235.520
+     - 2249.100
+     - MX
      - 3, 7
    * - ``sg13g2_nor2_1``
      - ``spare_03_07_nor2_0``
-     - 1221.120
-     - 2237.760
-     - R0
+     - 1236.000
+     - 2241.540
+     - MX
      - 3, 7
    * - ``sg13g2_nor2_1``
      - ``spare_03_07_nor2_1``
-     - 1227.360
-     - 2237.760
-     - R0
+     - 1237.920
+     - 2241.540
+     - MX
      - 3, 7
    * - ``sg13g2_tiehi``
      - ``spare_03_07_tiehi_0``
-     - 1236.960
-     - 2245.320
+     - 1251.360
+     - 2252.880
      - R0
      - 3, 7
    * - ``sg13g2_tielo``
      - ``spare_03_07_tielo_0``
-     - 1230.240
-     - 2237.760
-     - R0
+     - 1239.840
+     - 2241.540
+     - MX
      - 3, 7
    * - ``sg13g2_tielo``
      - ``spare_03_07_tielo_1``
-     - 1231.200
-     - 2245.320
+     - 1247.520
+     - 2252.880
      - R0
      - 3, 7
    * - ``sg13g2_tielo``
      - ``spare_03_07_tielo_2``
-     - 1233.120
-     - 2245.320
+     - 1247.520
+     - 2237.760
      - R0
      - 3, 7
    * - ``sg13g2_tielo``
      - ``spare_03_07_tielo_3``
-     - 1235.040
-     - 2245.320
+     - 1249.440
+     - 2237.760
      - R0
      - 3, 7
    * - ``sg13g2_xor2_1``
      - ``spare_03_07_xor_0``
-     - 1239.360
-     - 2237.760
-     - R0
+     - 1251.360
+     - 2241.540
+     - MX
      - 3, 7
    * - ``sg13g2_buf_4``
      - ``spare_04_03_buf_0``
-     - 1504.320
-     - 1236.060
-     - MX
-     - 4, 3
-   * - ``sg13g2_dfrbp_1``
-     - ``spare_04_03_flop_0``
-     - 1508.160
-     - 1239.840
+     - 1507.680
+     - 1171.800
      - R0
      - 4, 3
    * - ``sg13g2_dfrbp_1``
-     - ``spare_04_03_flop_1``
-     - 1478.880
-     - 1243.620
+     - ``spare_04_03_flop_0``
+     - 1513.920
+     - 1175.580
      - MX
+     - 4, 3
+   * - ``sg13g2_dfrbp_1``
+     - ``spare_04_03_flop_1``
+     - 1482.240
+     - 1179.360
+     - R0
      - 4, 3
    * - ``sg13g2_inv_1``
      - ``spare_04_03_inv_0``
-     - 1486.080
-     - 1236.060
+     - 1493.760
+     - 1183.140
      - MX
      - 4, 3
    * - ``sg13g2_inv_1``
      - ``spare_04_03_inv_1``
-     - 1493.280
-     - 1236.060
-     - MX
+     - 1496.160
+     - 1179.360
+     - R0
      - 4, 3
    * - ``sg13g2_mux2_1``
      - ``spare_04_03_mux_0``
-     - 1495.680
-     - 1239.840
+     - 1499.040
+     - 1171.800
      - R0
      - 4, 3
    * - ``sg13g2_nand2_1``
      - ``spare_04_03_nand2_0``
-     - 1472.160
-     - 1239.840
+     - 1480.320
+     - 1179.360
      - R0
      - 4, 3
    * - ``sg13g2_nand2_1``
      - ``spare_04_03_nand2_1``
      - 1478.400
-     - 1232.280
-     - R0
+     - 1175.580
+     - MX
      - 4, 3
    * - ``sg13g2_nand2_1``
      - ``spare_04_03_nand2_2``
-     - 1480.320
-     - 1232.280
-     - R0
+     - 1486.080
+     - 1160.460
+     - MX
      - 4, 3
    * - ``sg13g2_nand2_1``
      - ``spare_04_03_nand2_3``
-     - 1482.720
-     - 1232.280
-     - R0
+     - 1488.000
+     - 1160.460
+     - MX
      - 4, 3
    * - ``sg13g2_nor2_1``
      - ``spare_04_03_nor2_0``
-     - 1480.320
-     - 1236.060
+     - 1490.400
+     - 1168.020
      - MX
      - 4, 3
    * - ``sg13g2_nor2_1``
      - ``spare_04_03_nor2_1``
-     - 1487.520
-     - 1236.060
-     - MX
+     - 1494.240
+     - 1171.800
+     - R0
      - 4, 3
    * - ``sg13g2_o21ai_1``
      - ``spare_04_03_oai_0``
-     - 1493.280
-     - 1239.840
+     - 1496.640
+     - 1171.800
      - R0
      - 4, 3
    * - ``sg13g2_tiehi``
      - ``spare_04_03_tiehi_0``
-     - 1498.560
-     - 1247.400
-     - R0
+     - 1503.840
+     - 1183.140
+     - MX
      - 4, 3
    * - ``sg13g2_tielo``
      - ``spare_04_03_tielo_0``
-     - 1491.360
-     - 1239.840
-     - R0
+     - 1496.160
+     - 1183.140
+     - MX
      - 4, 3
    * - ``sg13g2_tielo``
      - ``spare_04_03_tielo_1``
-     - 1492.800
-     - 1247.400
-     - R0
+     - 1498.080
+     - 1183.140
+     - MX
      - 4, 3
    * - ``sg13g2_tielo``
      - ``spare_04_03_tielo_2``
-     - 1494.720
-     - 1247.400
+     - 1497.600
+     - 1179.360
      - R0
      - 4, 3
    * - ``sg13g2_tielo``
      - ``spare_04_03_tielo_3``
-     - 1496.640
-     - 1247.400
-     - R0
+     - 1501.920
+     - 1183.140
+     - MX
      - 4, 3
    * - ``sg13g2_xor2_1``
      - ``spare_04_03_xor_0``
-     - 1500.480
-     - 1236.060
-     - MX
+     - 1503.840
+     - 1171.800
+     - R0
      - 4, 3
    * - ``sg13g2_a21oi_1``
      - ``spare_04_04_aoi_0``
-     - 1489.440
-     - 1500.660
-     - MX
+     - 1495.200
+     - 1496.880
+     - R0
      - 4, 4
    * - ``sg13g2_buf_4``
      - ``spare_04_04_buf_0``
-     - 1502.880
-     - 1500.660
-     - MX
+     - 1506.240
+     - 1489.320
+     - R0
      - 4, 4
    * - ``sg13g2_dfrbp_1``
      - ``spare_04_04_flop_0``
-     - 1506.720
+     - 1510.080
      - 1496.880
      - R0
      - 4, 4
    * - ``sg13g2_dfrbp_1``
      - ``spare_04_04_flop_1``
-     - 1477.440
-     - 1504.440
+     - 1480.800
+     - 1496.880
      - R0
      - 4, 4
    * - ``sg13g2_inv_1``
      - ``spare_04_04_inv_0``
-     - 1488.960
-     - 1496.880
-     - R0
+     - 1492.320
+     - 1485.540
+     - MX
      - 4, 4
    * - ``sg13g2_inv_1``
      - ``spare_04_04_inv_1``
-     - 1490.400
-     - 1496.880
-     - R0
+     - 1493.280
+     - 1493.100
+     - MX
      - 4, 4
    * - ``sg13g2_mux2_1``
      - ``spare_04_04_mux_0``
-     - 1494.240
-     - 1500.660
-     - MX
+     - 1497.600
+     - 1496.880
+     - R0
      - 4, 4
    * - ``sg13g2_nand2_1``
      - ``spare_04_04_nand2_0``
-     - 1477.440
+     - 1475.040
      - 1496.880
      - R0
      - 4, 4
    * - ``sg13g2_nand2_1``
      - ``spare_04_04_nand2_1``
-     - 1475.520
-     - 1500.660
-     - MX
+     - 1476.960
+     - 1496.880
+     - R0
      - 4, 4
    * - ``sg13g2_nand2_1``
      - ``spare_04_04_nand2_2``
-     - 1477.440
-     - 1500.660
-     - MX
+     - 1484.640
+     - 1504.440
+     - R0
      - 4, 4
    * - ``sg13g2_nand2_1``
      - ``spare_04_04_nand2_3``
-     - 1483.200
+     - 1478.880
      - 1496.880
      - R0
      - 4, 4
    * - ``sg13g2_nor2_1``
      - ``spare_04_04_nor2_0``
-     - 1481.760
-     - 1500.660
-     - MX
+     - 1488.480
+     - 1489.320
+     - R0
      - 4, 4
    * - ``sg13g2_nor2_1``
      - ``spare_04_04_nor2_1``
-     - 1483.680
-     - 1500.660
-     - MX
+     - 1490.400
+     - 1489.320
+     - R0
      - 4, 4
    * - ``sg13g2_tiehi``
      - ``spare_04_04_tiehi_0``
-     - 1499.040
-     - 1508.220
-     - MX
+     - 1502.400
+     - 1489.320
+     - R0
      - 4, 4
    * - ``sg13g2_tielo``
      - ``spare_04_04_tielo_0``
-     - 1491.360
-     - 1508.220
-     - MX
+     - 1495.200
+     - 1489.320
+     - R0
      - 4, 4
    * - ``sg13g2_tielo``
      - ``spare_04_04_tielo_1``
-     - 1493.280
-     - 1508.220
+     - 1494.720
+     - 1493.100
      - MX
      - 4, 4
    * - ``sg13g2_tielo``
      - ``spare_04_04_tielo_2``
-     - 1495.200
-     - 1508.220
+     - 1496.640
+     - 1493.100
      - MX
      - 4, 4
    * - ``sg13g2_tielo``
      - ``spare_04_04_tielo_3``
-     - 1497.120
-     - 1508.220
+     - 1498.560
+     - 1493.100
      - MX
      - 4, 4
    * - ``sg13g2_xor2_1``
      - ``spare_04_04_xor_0``
-     - 1499.040
-     - 1500.660
+     - 1500.480
+     - 1493.100
      - MX
      - 4, 4
    * - ``sg13g2_buf_4``
      - ``spare_04_05_buf_0``
-     - 1443.360
-     - 1761.480
-     - R0
+     - 1480.320
+     - 1742.580
+     - MX
      - 4, 5
    * - ``sg13g2_dfrbp_1``
      - ``spare_04_05_flop_0``
-     - 1447.200
-     - 1761.480
+     - 1484.160
+     - 1746.360
      - R0
      - 4, 5
    * - ``sg13g2_dfrbp_1``
      - ``spare_04_05_flop_1``
-     - 1417.920
-     - 1765.260
+     - 1454.880
+     - 1750.140
      - MX
      - 4, 5
    * - ``sg13g2_inv_1``
      - ``spare_04_05_inv_0``
-     - 1427.040
-     - 1753.920
-     - R0
+     - 1465.440
+     - 1757.700
+     - MX
      - 4, 5
    * - ``sg13g2_inv_1``
      - ``spare_04_05_inv_1``
-     - 1428.480
-     - 1753.920
+     - 1480.320
+     - 1738.800
      - R0
      - 4, 5
    * - ``sg13g2_mux2_1``
      - ``spare_04_05_mux_0``
-     - 1434.720
-     - 1761.480
+     - 1471.680
+     - 1738.800
      - R0
      - 4, 5
    * - ``sg13g2_nand2_1``
      - ``spare_04_05_nand2_0``
-     - 1417.920
-     - 1757.700
+     - 1452.960
+     - 1742.580
      - MX
      - 4, 5
    * - ``sg13g2_nand2_1``
      - ``spare_04_05_nand2_1``
-     - 1417.440
-     - 1761.480
+     - 1456.320
+     - 1738.800
      - R0
      - 4, 5
    * - ``sg13g2_nand2_1``
      - ``spare_04_05_nand2_2``
-     - 1419.360
-     - 1761.480
+     - 1457.760
+     - 1753.920
      - R0
      - 4, 5
    * - ``sg13g2_nand2_1``
      - ``spare_04_05_nand2_3``
-     - 1423.680
-     - 1757.700
-     - MX
+     - 1460.160
+     - 1738.800
+     - R0
      - 4, 5
    * - ``sg13g2_nor2_1``
      - ``spare_04_05_nor2_0``
-     - 1425.600
-     - 1757.700
-     - MX
+     - 1462.080
+     - 1738.800
+     - R0
      - 4, 5
    * - ``sg13g2_nor2_1``
      - ``spare_04_05_nor2_1``
-     - 1427.520
-     - 1757.700
-     - MX
+     - 1464.000
+     - 1738.800
+     - R0
      - 4, 5
    * - ``sg13g2_o21ai_1``
      - ``spare_04_05_oai_0``
-     - 1432.320
-     - 1757.700
-     - MX
+     - 1463.040
+     - 1746.360
+     - R0
      - 4, 5
    * - ``sg13g2_tiehi``
      - ``spare_04_05_tiehi_0``
-     - 1439.520
-     - 1769.040
+     - 1476.480
+     - 1753.920
      - R0
      - 4, 5
    * - ``sg13g2_tielo``
      - ``spare_04_05_tielo_0``
-     - 1428.960
-     - 1761.480
-     - R0
+     - 1468.800
+     - 1757.700
+     - MX
      - 4, 5
    * - ``sg13g2_tielo``
      - ``spare_04_05_tielo_1``
-     - 1434.720
+     - 1470.720
      - 1757.700
      - MX
      - 4, 5
    * - ``sg13g2_tielo``
      - ``spare_04_05_tielo_2``
-     - 1432.320
-     - 1769.040
-     - R0
+     - 1472.640
+     - 1757.700
+     - MX
      - 4, 5
    * - ``sg13g2_tielo``
      - ``spare_04_05_tielo_3``
-     - 1437.600
+     - 1474.560
      - 1757.700
      - MX
      - 4, 5
    * - ``sg13g2_xor2_1``
      - ``spare_04_05_xor_0``
-     - 1439.520
-     - 1761.480
+     - 1476.480
+     - 1738.800
      - R0
      - 4, 5
    * - ``sg13g2_a21oi_1``
      - ``spare_04_06_aoi_0``
-     - 1491.840
-     - 1988.280
-     - R0
+     - 1481.280
+     - 1992.060
+     - MX
      - 4, 6
    * - ``sg13g2_buf_4``
      - ``spare_04_06_buf_0``
-     - 1502.880
-     - 1988.280
+     - 1502.400
+     - 1995.840
      - R0
      - 4, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_04_06_flop_0``
-     - 1506.720
-     - 1988.280
-     - R0
+     - 1497.120
+     - 1992.060
+     - MX
      - 4, 6
    * - ``sg13g2_dfrbp_1``
      - ``spare_04_06_flop_1``
-     - 1477.440
-     - 1980.720
+     - 1473.600
+     - 2003.400
      - R0
      - 4, 6
    * - ``sg13g2_inv_1``
      - ``spare_04_06_inv_0``
-     - 1492.320
-     - 1976.940
+     - 1483.200
+     - 1984.500
      - MX
      - 4, 6
    * - ``sg13g2_inv_1``
      - ``spare_04_06_inv_1``
-     - 1490.880
-     - 1976.940
+     - 1484.640
+     - 1984.500
      - MX
      - 4, 6
    * - ``sg13g2_mux2_1``
      - ``spare_04_06_mux_0``
-     - 1494.240
-     - 1988.280
-     - R0
+     - 1490.400
+     - 1992.060
+     - MX
      - 4, 6
    * - ``sg13g2_nand2_1``
      - ``spare_04_06_nand2_0``
-     - 1464.960
+     - 1467.360
      - 1995.840
      - R0
      - 4, 6
    * - ``sg13g2_nand2_1``
      - ``spare_04_06_nand2_1``
-     - 1479.840
-     - 2003.400
-     - R0
+     - 1475.520
+     - 1992.060
+     - MX
      - 4, 6
    * - ``sg13g2_nand2_1``
      - ``spare_04_06_nand2_2``
-     - 1470.240
-     - 1988.280
-     - R0
+     - 1477.440
+     - 1992.060
+     - MX
      - 4, 6
    * - ``sg13g2_nand2_1``
      - ``spare_04_06_nand2_3``
-     - 1482.240
-     - 1976.940
+     - 1479.360
+     - 1992.060
      - MX
      - 4, 6
    * - ``sg13g2_nor2_1``
      - ``spare_04_06_nor2_0``
-     - 1479.840
-     - 1999.620
-     - MX
+     - 1476.000
+     - 1995.840
+     - R0
      - 4, 6
    * - ``sg13g2_nor2_1``
      - ``spare_04_06_nor2_1``
-     - 1484.160
-     - 1976.940
-     - MX
+     - 1479.840
+     - 1995.840
+     - R0
      - 4, 6
    * - ``sg13g2_tiehi``
      - ``spare_04_06_tiehi_0``
-     - 1500.000
-     - 1995.840
+     - 1485.600
+     - 2010.960
      - R0
      - 4, 6
    * - ``sg13g2_tielo``
      - ``spare_04_06_tielo_0``
-     - 1491.360
-     - 1980.720
+     - 1483.680
+     - 1995.840
      - R0
      - 4, 6
    * - ``sg13g2_tielo``
      - ``spare_04_06_tielo_1``
-     - 1493.280
-     - 1980.720
+     - 1481.760
+     - 1995.840
      - R0
      - 4, 6
    * - ``sg13g2_tielo``
      - ``spare_04_06_tielo_2``
      - 1495.200
-     - 2003.400
+     - 2010.960
      - R0
      - 4, 6
    * - ``sg13g2_tielo``
      - ``spare_04_06_tielo_3``
-     - 1498.560
-     - 2003.400
+     - 1493.280
+     - 2010.960
      - R0
      - 4, 6
    * - ``sg13g2_xor2_1``
      - ``spare_04_06_xor_0``
-     - 1499.040
-     - 1988.280
+     - 1495.200
+     - 2003.400
      - R0
      - 4, 6
    * - ``sg13g2_buf_4``
      - ``spare_04_07_buf_0``
-     - 1532.640
-     - 2241.540
-     - MX
+     - 1504.320
+     - 2230.200
+     - R0
      - 4, 7
    * - ``sg13g2_dfrbp_1``
      - ``spare_04_07_flop_0``
-     - 1536.480
-     - 2241.540
-     - MX
+     - 1508.160
+     - 2230.200
+     - R0
      - 4, 7
    * - ``sg13g2_dfrbp_1``
      - ``spare_04_07_flop_1``
-     - 1508.160
-     - 2245.320
-     - R0
+     - 1478.880
+     - 2233.980
+     - MX
      - 4, 7
    * - ``sg13g2_inv_1``
      - ``spare_04_07_inv_0``
-     - 1522.560
-     - 2237.760
+     - 1487.040
+     - 2230.200
      - R0
      - 4, 7
    * - ``sg13g2_inv_1``
      - ``spare_04_07_inv_1``
-     - 1521.120
-     - 2237.760
-     - R0
+     - 1491.840
+     - 2226.420
+     - MX
      - 4, 7
    * - ``sg13g2_mux2_1``
      - ``spare_04_07_mux_0``
-     - 1524.960
-     - 2241.540
-     - MX
-     - 4, 7
-   * - ``sg13g2_nand2_1``
-     - ``spare_04_07_nand2_0``
-     - 1506.240
-     - 2245.320
+     - 1495.680
+     - 2230.200
      - R0
      - 4, 7
    * - ``sg13g2_nand2_1``
-     - ``spare_04_07_nand2_1``
-     - 1502.880
-     - 2241.540
+     - ``spare_04_07_nand2_0``
+     - 1476.960
+     - 2233.980
      - MX
      - 4, 7
    * - ``sg13g2_nand2_1``
+     - ``spare_04_07_nand2_1``
+     - 1480.800
+     - 2222.640
+     - R0
+     - 4, 7
+   * - ``sg13g2_nand2_1``
      - ``spare_04_07_nand2_2``
-     - 1504.800
-     - 2241.540
+     - 1482.720
+     - 2226.420
      - MX
      - 4, 7
    * - ``sg13g2_nand2_1``
      - ``spare_04_07_nand2_3``
-     - 1511.520
-     - 2237.760
-     - R0
+     - 1484.640
+     - 2226.420
+     - MX
      - 4, 7
    * - ``sg13g2_nor2_1``
      - ``spare_04_07_nor2_0``
-     - 1513.440
-     - 2237.760
-     - R0
+     - 1486.560
+     - 2226.420
+     - MX
      - 4, 7
    * - ``sg13g2_nor2_1``
      - ``spare_04_07_nor2_1``
-     - 1519.200
-     - 2237.760
+     - 1488.480
+     - 2230.200
      - R0
      - 4, 7
    * - ``sg13g2_o21ai_1``
      - ``spare_04_07_oai_0``
-     - 1522.560
-     - 2241.540
-     - MX
+     - 1493.280
+     - 2230.200
+     - R0
      - 4, 7
    * - ``sg13g2_tiehi``
      - ``spare_04_07_tiehi_0``
-     - 1529.760
-     - 2249.100
-     - MX
+     - 1500.480
+     - 2237.760
+     - R0
      - 4, 7
    * - ``sg13g2_tielo``
      - ``spare_04_07_tielo_0``
-     - 1520.640
-     - 2241.540
-     - MX
+     - 1491.360
+     - 2230.200
+     - R0
      - 4, 7
    * - ``sg13g2_tielo``
      - ``spare_04_07_tielo_1``
-     - 1524.000
-     - 2249.100
-     - MX
+     - 1494.720
+     - 2237.760
+     - R0
      - 4, 7
    * - ``sg13g2_tielo``
      - ``spare_04_07_tielo_2``
-     - 1525.920
-     - 2249.100
-     - MX
+     - 1496.640
+     - 2237.760
+     - R0
      - 4, 7
    * - ``sg13g2_tielo``
      - ``spare_04_07_tielo_3``
-     - 1527.840
-     - 2249.100
-     - MX
+     - 1498.560
+     - 2237.760
+     - R0
      - 4, 7
    * - ``sg13g2_xor2_1``
      - ``spare_04_07_xor_0``
-     - 1529.760
-     - 2237.760
+     - 1500.480
+     - 2230.200
      - R0
      - 4, 7
    * - ``sg13g2_a21oi_1``
      - ``spare_05_01_aoi_0``
-     - 1661.280
-     - 737.100
-     - MX
+     - 1667.040
+     - 725.760
+     - R0
      - 5, 1
    * - ``sg13g2_buf_4``
      - ``spare_05_01_buf_0``
-     - 1678.080
-     - 737.100
+     - 1680.960
+     - 721.980
      - MX
      - 5, 1
    * - ``sg13g2_dfrbp_1``
      - ``spare_05_01_flop_0``
      - 1681.920
-     - 737.100
-     - MX
+     - 725.760
+     - R0
      - 5, 1
    * - ``sg13g2_dfrbp_1``
      - ``spare_05_01_flop_1``
      - 1652.640
-     - 740.880
+     - 733.320
      - R0
      - 5, 1
    * - ``sg13g2_inv_1``
      - ``spare_05_01_inv_0``
-     - 1662.720
-     - 729.540
-     - MX
+     - 1655.520
+     - 725.760
+     - R0
      - 5, 1
    * - ``sg13g2_inv_1``
      - ``spare_05_01_inv_1``
-     - 1666.080
-     - 729.540
-     - MX
+     - 1661.760
+     - 725.760
+     - R0
      - 5, 1
    * - ``sg13g2_mux2_1``
      - ``spare_05_01_mux_0``
      - 1669.440
-     - 737.100
-     - MX
+     - 725.760
+     - R0
      - 5, 1
    * - ``sg13g2_nand2_1``
      - ``spare_05_01_nand2_0``
-     - 1649.280
-     - 737.100
-     - MX
+     - 1652.640
+     - 718.200
+     - R0
      - 5, 1
    * - ``sg13g2_nand2_1``
      - ``spare_05_01_nand2_1``
-     - 1651.200
-     - 737.100
-     - MX
+     - 1654.560
+     - 718.200
+     - R0
      - 5, 1
    * - ``sg13g2_nand2_1``
      - ``spare_05_01_nand2_2``
      - 1653.120
-     - 737.100
+     - 721.980
      - MX
      - 5, 1
    * - ``sg13g2_nand2_1``
      - ``spare_05_01_nand2_3``
-     - 1657.920
-     - 733.320
+     - 1658.400
+     - 718.200
      - R0
      - 5, 1
    * - ``sg13g2_nor2_1``
      - ``spare_05_01_nor2_0``
-     - 1655.040
-     - 737.100
-     - MX
+     - 1660.320
+     - 718.200
+     - R0
      - 5, 1
    * - ``sg13g2_nor2_1``
      - ``spare_05_01_nor2_1``
      - 1662.240
-     - 733.320
+     - 718.200
      - R0
      - 5, 1
    * - ``sg13g2_tiehi``
      - ``spare_05_01_tiehi_0``
      - 1674.240
-     - 744.660
+     - 737.100
      - MX
      - 5, 1
    * - ``sg13g2_tielo``
      - ``spare_05_01_tielo_0``
-     - 1659.360
-     - 744.660
+     - 1663.200
+     - 737.100
      - MX
      - 5, 1
    * - ``sg13g2_tielo``
      - ``spare_05_01_tielo_1``
-     - 1667.040
-     - 748.440
+     - 1663.200
+     - 725.760
      - R0
      - 5, 1
    * - ``sg13g2_tielo``
      - ``spare_05_01_tielo_2``
-     - 1667.520
-     - 744.660
-     - MX
+     - 1665.120
+     - 725.760
+     - R0
      - 5, 1
    * - ``sg13g2_tielo``
      - ``spare_05_01_tielo_3``
-     - 1672.320
-     - 744.660
-     - MX
+     - 1678.080
+     - 733.320
+     - R0
      - 5, 1
    * - ``sg13g2_xor2_1``
      - ``spare_05_01_xor_0``
      - 1674.240
-     - 737.100
-     - MX
+     - 733.320
+     - R0
      - 5, 1
    * - ``sg13g2_buf_4``
      - ``spare_05_02_buf_0``
-     - 1756.800
-     - 1005.480
+     - 1679.520
+     - 997.920
      - R0
      - 5, 2
    * - ``sg13g2_dfrbp_1``
      - ``spare_05_02_flop_0``
-     - 1763.040
-     - 1013.040
+     - 1683.360
+     - 997.920
      - R0
      - 5, 2
    * - ``sg13g2_dfrbp_1``
      - ``spare_05_02_flop_1``
-     - 1731.360
-     - 1013.040
-     - R0
+     - 1654.080
+     - 1001.700
+     - MX
      - 5, 2
    * - ``sg13g2_inv_1``
      - ``spare_05_02_inv_0``
-     - 1742.880
+     - 1665.600
      - 1005.480
      - R0
      - 5, 2
    * - ``sg13g2_inv_1``
      - ``spare_05_02_inv_1``
-     - 1741.440
-     - 1005.480
+     - 1669.440
+     - 997.920
      - R0
      - 5, 2
    * - ``sg13g2_mux2_1``
      - ``spare_05_02_mux_0``
-     - 1748.160
-     - 1009.260
-     - MX
+     - 1670.880
+     - 997.920
+     - R0
      - 5, 2
    * - ``sg13g2_nand2_1``
      - ``spare_05_02_nand2_0``
-     - 1729.440
-     - 1013.040
+     - 1654.080
+     - 990.360
      - R0
      - 5, 2
    * - ``sg13g2_nand2_1``
      - ``spare_05_02_nand2_1``
-     - 1733.280
-     - 1009.260
-     - MX
+     - 1656.000
+     - 990.360
+     - R0
      - 5, 2
    * - ``sg13g2_nand2_1``
      - ``spare_05_02_nand2_2``
-     - 1735.200
-     - 1009.260
+     - 1655.040
+     - 994.140
      - MX
      - 5, 2
    * - ``sg13g2_nand2_1``
      - ``spare_05_02_nand2_3``
-     - 1737.120
-     - 1009.260
+     - 1656.960
+     - 994.140
      - MX
      - 5, 2
    * - ``sg13g2_nor2_1``
      - ``spare_05_02_nor2_0``
-     - 1739.040
-     - 1009.260
+     - 1658.880
+     - 994.140
      - MX
      - 5, 2
    * - ``sg13g2_nor2_1``
      - ``spare_05_02_nor2_1``
-     - 1740.960
-     - 1009.260
+     - 1660.800
+     - 994.140
      - MX
      - 5, 2
    * - ``sg13g2_o21ai_1``
      - ``spare_05_02_oai_0``
-     - 1745.760
-     - 1009.260
+     - 1668.480
+     - 994.140
      - MX
      - 5, 2
    * - ``sg13g2_tiehi``
      - ``spare_05_02_tiehi_0``
-     - 1752.960
-     - 1001.700
-     - MX
-     - 5, 2
-   * - ``sg13g2_tielo``
-     - ``spare_05_02_tielo_0``
-     - 1743.840
-     - 1009.260
-     - MX
-     - 5, 2
-   * - ``sg13g2_tielo``
-     - ``spare_05_02_tielo_1``
-     - 1745.280
+     - 1675.680
      - 1005.480
      - R0
      - 5, 2
    * - ``sg13g2_tielo``
+     - ``spare_05_02_tielo_0``
+     - 1666.560
+     - 994.140
+     - MX
+     - 5, 2
+   * - ``sg13g2_tielo``
+     - ``spare_05_02_tielo_1``
+     - 1670.880
+     - 994.140
+     - MX
+     - 5, 2
+   * - ``sg13g2_tielo``
      - ``spare_05_02_tielo_2``
-     - 1749.120
+     - 1669.440
      - 1005.480
      - R0
      - 5, 2
    * - ``sg13g2_tielo``
      - ``spare_05_02_tielo_3``
-     - 1751.040
+     - 1671.360
      - 1005.480
      - R0
      - 5, 2
    * - ``sg13g2_xor2_1``
      - ``spare_05_02_xor_0``
-     - 1752.960
-     - 1005.480
+     - 1675.680
+     - 997.920
      - R0
      - 5, 2
    * - ``sg13g2_a21oi_1``
      - ``spare_05_07_aoi_0``
-     - 1733.760
+     - 1747.680
      - 2237.760
      - R0
      - 5, 7
    * - ``sg13g2_buf_4``
      - ``spare_05_07_buf_0``
-     - 1744.800
-     - 2249.100
-     - MX
-     - 5, 7
-   * - ``sg13g2_dfrbp_1``
-     - ``spare_05_07_flop_0``
-     - 1748.640
+     - 1758.720
      - 2241.540
      - MX
      - 5, 7
    * - ``sg13g2_dfrbp_1``
-     - ``spare_05_07_flop_1``
-     - 1719.360
+     - ``spare_05_07_flop_0``
+     - 1764.960
      - 2245.320
      - R0
      - 5, 7
-   * - ``sg13g2_inv_1``
-     - ``spare_05_07_inv_0``
+   * - ``sg13g2_dfrbp_1``
+     - ``spare_05_07_flop_1``
      - 1733.280
      - 2245.320
      - R0
      - 5, 7
    * - ``sg13g2_inv_1``
+     - ``spare_05_07_inv_0``
+     - 1743.360
+     - 2241.540
+     - MX
+     - 5, 7
+   * - ``sg13g2_inv_1``
      - ``spare_05_07_inv_1``
-     - 1732.320
-     - 2237.760
-     - R0
+     - 1748.640
+     - 2241.540
+     - MX
      - 5, 7
    * - ``sg13g2_mux2_1``
      - ``spare_05_07_mux_0``
-     - 1736.160
-     - 2237.760
-     - R0
+     - 1750.080
+     - 2241.540
+     - MX
      - 5, 7
    * - ``sg13g2_nand2_1``
      - ``spare_05_07_nand2_0``
-     - 1717.440
-     - 2245.320
-     - R0
+     - 1733.280
+     - 2241.540
+     - MX
      - 5, 7
    * - ``sg13g2_nand2_1``
      - ``spare_05_07_nand2_1``
-     - 1717.920
-     - 2237.760
-     - R0
+     - 1735.200
+     - 2241.540
+     - MX
      - 5, 7
    * - ``sg13g2_nand2_1``
      - ``spare_05_07_nand2_2``
-     - 1721.760
-     - 2233.980
+     - 1737.120
+     - 2241.540
      - MX
      - 5, 7
    * - ``sg13g2_nand2_1``
      - ``spare_05_07_nand2_3``
-     - 1723.680
-     - 2237.760
-     - R0
+     - 1739.040
+     - 2241.540
+     - MX
      - 5, 7
    * - ``sg13g2_nor2_1``
      - ``spare_05_07_nor2_0``
-     - 1727.520
+     - 1739.040
      - 2237.760
      - R0
      - 5, 7
    * - ``sg13g2_nor2_1``
      - ``spare_05_07_nor2_1``
-     - 1726.560
-     - 2241.540
+     - 1742.880
+     - 2233.980
      - MX
      - 5, 7
    * - ``sg13g2_tiehi``
      - ``spare_05_07_tiehi_0``
-     - 1741.920
+     - 1755.840
      - 2252.880
      - R0
      - 5, 7
    * - ``sg13g2_tielo``
      - ``spare_05_07_tielo_0``
-     - 1731.840
-     - 2249.100
-     - MX
+     - 1750.080
+     - 2237.760
+     - R0
      - 5, 7
    * - ``sg13g2_tielo``
      - ``spare_05_07_tielo_1``
-     - 1733.760
-     - 2249.100
-     - MX
+     - 1752.000
+     - 2237.760
+     - R0
      - 5, 7
    * - ``sg13g2_tielo``
      - ``spare_05_07_tielo_2``
-     - 1737.600
-     - 2249.100
-     - MX
+     - 1753.920
+     - 2237.760
+     - R0
      - 5, 7
    * - ``sg13g2_tielo``
      - ``spare_05_07_tielo_3``
-     - 1740.000
+     - 1753.920
      - 2252.880
      - R0
      - 5, 7
    * - ``sg13g2_xor2_1``
      - ``spare_05_07_xor_0``
-     - 1740.960
-     - 2237.760
-     - R0
+     - 1754.880
+     - 2241.540
+     - MX
      - 5, 7
    * - ``sg13g2_buf_4``
      - ``spare_06_07_buf_0``
-     - 2001.120
+     - 2000.640
      - 2230.200
      - R0
      - 6, 7
    * - ``sg13g2_dfrbp_1``
      - ``spare_06_07_flop_0``
-     - 2004.960
-     - 2230.200
-     - R0
+     - 2006.880
+     - 2233.980
+     - MX
      - 6, 7
    * - ``sg13g2_dfrbp_1``
      - ``spare_06_07_flop_1``
-     - 1975.680
+     - 1975.200
      - 2233.980
      - MX
      - 6, 7
    * - ``sg13g2_inv_1``
      - ``spare_06_07_inv_0``
      - 1986.720
-     - 2226.420
-     - MX
+     - 2230.200
+     - R0
      - 6, 7
    * - ``sg13g2_inv_1``
      - ``spare_06_07_inv_1``
-     - 1985.280
-     - 2226.420
-     - MX
+     - 1988.160
+     - 2230.200
+     - R0
      - 6, 7
    * - ``sg13g2_mux2_1``
      - ``spare_06_07_mux_0``
-     - 1992.480
+     - 1992.000
      - 2230.200
      - R0
      - 6, 7
    * - ``sg13g2_nand2_1``
      - ``spare_06_07_nand2_0``
-     - 1975.680
-     - 2226.420
+     - 1973.280
+     - 2233.980
      - MX
      - 6, 7
    * - ``sg13g2_nand2_1``
      - ``spare_06_07_nand2_1``
-     - 1979.520
+     - 1977.120
      - 2230.200
      - R0
      - 6, 7
    * - ``sg13g2_nand2_1``
      - ``spare_06_07_nand2_2``
-     - 1981.440
+     - 1979.040
      - 2230.200
      - R0
      - 6, 7
    * - ``sg13g2_nand2_1``
      - ``spare_06_07_nand2_3``
-     - 1983.360
+     - 1980.960
      - 2230.200
      - R0
      - 6, 7
    * - ``sg13g2_nor2_1``
      - ``spare_06_07_nor2_0``
-     - 1985.280
+     - 1982.880
      - 2230.200
      - R0
      - 6, 7
    * - ``sg13g2_nor2_1``
      - ``spare_06_07_nor2_1``
-     - 1987.200
+     - 1984.800
      - 2230.200
      - R0
      - 6, 7
    * - ``sg13g2_o21ai_1``
      - ``spare_06_07_oai_0``
-     - 1990.080
+     - 1989.600
      - 2230.200
      - R0
      - 6, 7
    * - ``sg13g2_tiehi``
      - ``spare_06_07_tiehi_0``
-     - 2000.160
+     - 2002.080
      - 2237.760
      - R0
      - 6, 7
    * - ``sg13g2_tielo``
      - ``spare_06_07_tielo_0``
-     - 1988.160
-     - 2226.420
+     - 1990.560
+     - 2241.540
      - MX
      - 6, 7
    * - ``sg13g2_tielo``
      - ``spare_06_07_tielo_1``
-     - 1992.960
-     - 2226.420
+     - 1992.480
+     - 2241.540
      - MX
      - 6, 7
    * - ``sg13g2_tielo``
      - ``spare_06_07_tielo_2``
-     - 1993.440
+     - 1994.400
      - 2241.540
      - MX
      - 6, 7
    * - ``sg13g2_tielo``
      - ``spare_06_07_tielo_3``
-     - 1995.360
-     - 2226.420
-     - MX
+     - 2000.160
+     - 2237.760
+     - R0
      - 6, 7
    * - ``sg13g2_xor2_1``
      - ``spare_06_07_xor_0``
-     - 1997.280
+     - 1996.800
      - 2230.200
      - R0
      - 6, 7
