@@ -384,7 +384,9 @@ run itself is listed in the run table when it has been made.
        ran uninterrupted from an empty ``build/``; both sign-off runs passed,
        and ``make signoff`` failed on N9. The second, ``release-1.1b``, was
        stopped at its sign-off ECO on N10 and resumed, so it cannot declare
-       the release either. It is to be made again (run record *Release 1.1*)
+       the release either, although both sign-off runs on its layout and every
+       project check pass at cab6247. It is to be made again (run record
+       *Release 1.1*)
    * - N6
      - A clean rebuild gave other sums for the GDS, the three SPEF and the three
        Liberty views, and the manifest recorded a machine path.
@@ -461,8 +463,8 @@ run itself is listed in the run table when it has been made.
        the drop on that solution. It fails unless its solution of the network
        as written matches the solver's rail currents within 3%.
      - ``make check-ir-bad``: a cut current allowance fails on the re-solved
-       rails, and solver currents raised by 10% fail the match (run record
-       *Release 1.1*)
+       rails, and solver currents raised by 10% fail the match; on
+       ``release-1.1b`` the check passes at 55.5% (run record *Release 1.1*)
 
 Post-mortem findings
 --------------------

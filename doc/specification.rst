@@ -756,14 +756,18 @@ density of the estimate is on Metal1 next to the ring feeds, at 62% of the
 allowance of 70% of the technology LEF's limit. These figures rest on an
 estimate of the load, not on gate-level power.
 
-On the final layout (run ``release-1``) the workload draws 92.06 mW at the
-typical corner in the project's IR check, against 92.35 mW in sign-off's power
-check. The pads take 17.44 mW, mostly from IOVDD, and the core grid 74.62 mW.
-MBIST on all eight macros puts 72.90 mW on the core grid, so the workload is
-the peak. At 1.25 times its core-grid load the static drop is 0.568% on VDD
-and 0.554% on VSS, and the worst current density is 76.9% of the allowance, on
-a Metal1 rail of VSS where it enters the east ring (run record *Release 1.0*).
-Both rest on the kit's typical SRAM views and are estimates.
+On the layout of the corrected RTL (run ``release-1.1b``) the workload draws
+92.38 mW at the typical corner in the project's IR check, against 92.69 mW in
+sign-off's power check. The pads take 17.44 mW, mostly from IOVDD, and the
+core grid 74.94 mW. MBIST on all eight macros puts 73.47 mW on the core grid,
+so the workload is the peak. The IR check judges the Metal1 rails on a
+solution in which each cell's supply pin spreads its current over the rail
+under it, since the grid solver joins the pin to every rail node under it and
+so shorts the rail. At 1.25 times the core-grid load the static drop is
+0.684% on VDD and 0.723% on VSS, and the worst current density is 55.5% of the
+allowance, on a VSS Metal1 rail near the west VSS pad. Every via and upper
+strap stays below 21% (run record *Release 1.1*). These figures rest on the
+kit's typical SRAM views and are estimates.
 
 Decoupling
 ----------

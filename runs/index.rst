@@ -175,6 +175,16 @@ table.
      - 0 counted without the extra rules; LVS clean
      - 907,537 um2 in 65,478 cells, 39.44% of the free area; 79,516 locked decaps (not counted)
 
+   * - ``release-1.1b``, second sign-off
+     - cab6247: ``runs/signoff.csv`` renewed from this layout, ``make check-ir`` with the rail re-solve; ``make signoff NUM_CORES=14`` on the kept ``build/``, release run beside it
+     - complete sign-off, release run, views and the project's checks; SIGNOFF PASS in both runs, every project check passes; release 1.1 not declared (resumed run)
+     - +0.608 (func, slow)
+     - 0
+     - +0.053 (fast); +0.013 removal (shift, slow)
+     - 0
+     - 0 counted, with the extra rules in ``make signoff``'s run; LVS clean
+     - 907,537 um2 in 65,478 cells, 39.44% of the free area; 79,516 locked decaps (not counted)
+
 Records
 -------
 

@@ -19,7 +19,10 @@ check passes on the same layout. The second release run, ``release-1.1b``,
 started at commit a7e4198 with that fix and the post-mortem corrections. It
 was stopped at its sign-off ECO and resumed in the same clone after a fix to
 that stage, so it cannot declare the release either (section *The run
-release-1.1b* at the end).
+release-1.1b*). After the recorded figures were renewed from its layout and
+the IR check's rail model was corrected, both sign-off runs on that layout end
+with SIGNOFF PASS and every project check passes (sections *Current density
+on the rails* and *Second sign-off of release-1.1b* at the end).
 
 The run ``release-1.1a``
 ------------------------
@@ -768,3 +771,69 @@ The solver's own sources were not read from its code in full. Sources at the
 top metal inside each box reproduce its Metal1 currents within 1.43%, but its
 currents in the pad cells' connections differ by up to 10 mA, so only the rail
 layer is taken from the second solution.
+
+Second sign-off of ``release-1.1b``
+-----------------------------------
+
+The figures of ``runs/signoff.csv`` were renewed from the ``release-1.1b``
+layout by ``signoff run signoff/bpm_chip.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+(commit cab6247, which also empties ``signoff/pending``). Then, in the same
+clone as before and with the same ``build/``, ``make signoff NUM_CORES=14`` ran
+at cab6247. Its stamps kept every stage of the layout, so it ran the sign-off
+command, the views and the project's checks, with ``signoff run --release -j
+6`` beside it. Both sign-off runs end with SIGNOFF PASS::
+
+    release run, ended 03:44
+    PASS  lvs          25 of 25 items passed, 3328 s
+    PASS  drc          3 of 3 items passed, 3510 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    make signoff's sign-off run, ended 04:08
+    PASS  drc          3 of 3 items passed, 4994 s
+            note: not counted: 946 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` exited 0 after 1 h 23 min of wall clock and 8,970,392 kB of
+peak resident memory (``/usr/bin/time -v``). Every project check passed on the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-ir``
+     - passed: drop 0.684% on VDD and 0.723% on VSS with the rails re-solved
+       (0.575% and 0.580% in the solver's model), current density 55.5% of
+       the allowance at worst (VSS Metal1 rail at (362.4, 1587.6) um), at
+       1.25 times the workload; the mbist workload is lighter
+       (``runs/release_1_1b_ir.txt``, drop maps
+       ``runs/release_1_1b_drop_vdd.png`` and ``_vss.png``, which show the
+       solver's drop)
+   * - ``make check-scan``, ``make check-xprop``, ``make check-mbist-gates``
+     - passed, as on the first sign-off of this layout
+   * - ``make check-skew``
+     - passed: 0.942 ns at slow, 0.605 typical, 0.410 fast
+   * - ``make check-antenna``, ``make check-sdf``, ``make check-tm2``, ``make check-floorplan``
+     - passed
+   * - ``make decap-report``
+     - written
+
+``make check-ir-bad`` then ran on this check's analysis and passed: the check
+failed on the cut drop limit, on the cut current allowance (30% of the LEF
+limit) through the re-solved rails, and on solver currents raised by 10%.
+
+The views are those of the first sign-off of the layout, since none of their
+inputs changed (manifest in ``runs/release_1_1b_views.txt``), and
+``doc/spare_cells.rst`` now holds their spare table. Each timing view is
+written in an OpenROAD session of its own with its one corner loaded; the
+``spi_miso`` clock-to-output arcs read 2.23, 3.31 and 5.52 ns at fast,
+typical and slow (first table entry), so the fast view does not carry slow
+delays.
+
+Why 16 fewer endpoints are excepted than on ``dev-12`` was not traced. The
+layout is the one made by the stopped and resumed run above, so release 1.1
+is still not declared (finding N5).

@@ -7,10 +7,11 @@ applies a per-bucket gain that a pilot tone keeps calibrated, computes X, Y and
 the sum for every bucket, accumulates them over 16 to 65,536 turns, streams
 the tables on an 8-bit port and keeps a 2,048-turn post-mortem history. You
 control it over SPI. The die is 2.735 x 2.900 mm with 86 pads, eight SRAM
-macros and about 52,000 standard cells (64,777 on the release 1.0
-layout, with the clock tree, repair buffers and antenna diodes).
+macros and about 52,000 standard cells (65,478 placed on the `release-1.1b`
+layout, with the clock tree, repair buffers, antenna diodes and spares, and
+79,516 decaps besides).
 
-![routed chip, release 1.0](runs/final_layout.png)
+![routed chip, release-1.1b](runs/release_1_1b_layout.png)
 
 ## Status
 
@@ -29,48 +30,36 @@ the buffer when the reset ended (findings P1 and P2 of the *Chervil-BPM design
 review*, run record *Post-mortem corrections*). The RTL freeze moved from
 e1b7232 to 0aa8e2b for them.
 
-Release 1.1 is not yet released. Besides the post-mortem corrections it adds
-locked decoupling cells in the free row sites, 513 spare cells for a
-metal-only change, an antenna check on the finished GDS, a delay-annotated
-simulation of the final netlist, and hand-off views that rebuild to the same
-bytes.
+The corrected RTL is signed off on the layout of run `release-1.1b`, with
+the figures below from commit cab6247. On that layout both sign-off runs,
+`make signoff`'s own, which runs the kit's extra DRC rules, and `signoff run
+--release`, end with **SIGNOFF PASS** (30 checks passed, none open), and every
+project check passes (run record *Release 1.1*). The layout was made anew from
+the corrected RTL, not changed by an ECO: `make signoff NUM_CORES=14` from an
+empty `build/` at a7e4198, stopped at its sign-off ECO and resumed in the same
+clone at f0097bc, which makes that ECO buffer a driver that has no larger size
+(finding N10). The content stamps kept every stage before the sign-off ECO.
+The flow's two timing ECOs are stages of `make signoff`, and no script or
+patch of an earlier ECO or metal change is left outside the build.
 
-Its first release run, `release-1.1a`, was one uninterrupted `make signoff
-NUM_CORES=14` from an empty `build/` in a clean clone of commit 9a95f4d, on
-release 1.0's RTL. Both its sign-off runs end with **SIGNOFF PASS** (30
-passed), and every project check but `make check-antenna` passed; that check
-could not save its report (fixed in 143f9c7), so `make signoff` failed.
+Release 1.1 is not yet declared, because it is to be one uninterrupted `make
+signoff` from an empty `build/` at the release commit (finding N5), and that
+run has not been made on the corrected RTL. By the stage times of
+`release-1.1b` it takes about 6 h 20 min at 14 threads: 4 h 40 min to the
+finished layout of the sign-off ECO and 85 to 95 min for the sign-off run
+with the kit's extra DRC rules. Besides the post-mortem
+corrections, release 1.1 adds locked decoupling cells in the free row sites,
+513 spare cells for a metal-only change, an antenna check on the finished GDS,
+a delay-annotated simulation of the final netlist, and hand-off views that
+rebuild to the same bytes.
 
-The second release run, `release-1.1b`, started as one `make signoff
-NUM_CORES=14` from an empty `build/` at commit a7e4198, which holds the
-antenna-check fix, the post-mortem corrections and their tests. Its sign-off
-ECO found two drivers over a limit that had no larger size (finding N10 of the
-*Chervil-BPM design review*), so it was stopped there. Commit f0097bc makes
-the sign-off ECO buffer such drivers, and `make signoff` was resumed in the
-same clone, where the content stamps kept the flow layout and reran the
-sign-off ECO and everything after it. The layout is made anew from the
-corrected RTL, not changed by an ECO. The flow's two timing ECOs are stages of
-`make signoff` and ran on it as well, and no script or patch of an earlier ECO
-or metal change is left outside the build.
+To make the layout again, clone commit cab6247 or later beside an empty
+`build/`, run `make signoff NUM_CORES=14`, then `signoff run
+signoff/bpm_chip.toml --release -D layout=build/bpm_chip_eco`. Since a7e4198
+no input of a layout stage has changed but the sign-off ECO's script, so that
+run is expected to give the `release-1.1b` layout; it has not been made.
 
-On that layout both sign-off runs, `make signoff`'s own and `signoff run
---release`, end with **SIGNOFF FAIL**, 29 checks passed and one failed:
-record. Every check of the layout itself passes, DRC and LVS, setup and hold
-in every mode and corner, slew and capacitance, grid, IR, power, antennas and
-the gate-level runs among them. The record check fails because this new
-layout's signal wire (3,529,332 um, +3.1%) and count of excepted endpoints
-(3,880 against 3,896) moved from the figures recorded from `dev-12`, and
-`runs/signoff.csv` had been renewed for the slacks only. Of the project's
-checks every one passes but `make check-ir`, which finds 110.3% of the allowed
-current density on one VSS Metal1 segment. So no layout of the corrected RTL
-is signed off, and release 1.1 is not declared; a resumed run could not have
-declared it anyway (finding N5). Both misses stand in `signoff/pending`.
-
-The figures in the release 1.1 column below are those of `release-1.1b` at
-5f2c87b, on the corrected RTL (run record *Release 1.1*, where the figures of
-`release-1.1a` are given as well).
-
-| target | specification | release 1.0 (`release-1`) | release 1.1, `release-1.1b` (corrected RTL, not signed off) |
+| target | specification | release 1.0 (`release-1`) | corrected RTL, `release-1.1b` (signed off, release 1.1 not declared) |
 |---|---|---|---|
 | setup, slow corner with 5% OCV, every mode | 0 ns | +0.652 ns in func and mbist (+0.958 typical, +0.800 fast); shift +2.986 ns, sign-off | +0.608 ns in func and mbist (+1.105 typical, +0.871 fast); shift +3.092 ns, sign-off |
 | hold, every corner and mode | 0 ns | +0.053 ns at fast, +0.103 ns typical, +0.182 ns slow, sign-off | +0.053 ns at fast, +0.087 typical, +0.152 slow, sign-off; a removal check in shift at slow, `rst_n` to an SPI flop, has +0.013 ns |
@@ -78,8 +67,8 @@ The figures in the release 1.1 column below are those of `release-1.1b` at
 | core utilization of the free area | at most 54% | 38.96% on the final layout, 36.7% at placement | 39.44% (907,537 um2 of standard cells in 65,478 placed cells, sign-off's placement check, over the 2,300,838 um2 free area); the decaps count neither in the utilization nor in the cell count |
 | die area | at most 7,931,500 um2 | 7,931,500 um2 (2,735 x 2,900 um) | unchanged |
 | supply pins on the grid | every cell | pass, sign-off's grid check | pass, sign-off's grid check |
-| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.575% on VDD, 0.580% on VSS (`make check-ir`); sign-off's ir check passes with 0.463% at worst at 1 x (its limit 1.6%) |
-| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`) | **110.3%** of that allowance on one VSS Metal1 segment at (2364.9, 2116.4) um, **fails** (`make check-ir`); listed in `signoff/pending` |
+| static IR drop at 1.25 x peak power | at most 2% per rail | 0.568% on VDD, 0.554% on VSS (`make check-ir`); sign-off's ir check passes | 0.684% on VDD, 0.723% on VSS with the rails re-solved, 0.575% and 0.580% in the solver's own model (`make check-ir`); sign-off's ir check passes with 0.463% at worst at 1 x (its limit 1.6%) |
+| DC current density at 1.25 x peak | at most 70% of the LEF limit | 76.9% of that allowance at worst (`make check-ir`, solver's rail model) | 55.5% of that allowance at worst, a VSS Metal1 rail near the west VSS pad; 46.9% on VDD; every via and upper strap below 21% (`make check-ir`, rails re-solved) |
 | register clock skew | not specified | 0.780 ns at slow, 0.477 typical, 0.315 fast (`make check-skew`) | 0.942 ns at slow (3.206 to 4.148 ns), 0.605 typical, 0.410 fast (`make check-skew`) |
 | decoupling | not specified | none | 79,516 locked decaps, 1.010 mm2, at most 3.82 nF, 63 uW of leakage at typical; first droop estimated at 185 mV from the decaps alone (`make decap-report`) |
 | spare cells | not specified | none | 513 in 27 clusters (`make spare-table`) |
@@ -101,57 +90,46 @@ and capture, four-state, IR and current density at 1.25 times peak,
 TopMetal2 spacing, MBIST on the final netlist with an injected fail, register
 skew, floorplan), and the hand-off views.
 
+Closed on `release-1.1b` (corrected RTL): the same sign-off checks in both
+sign-off runs, against figures recorded from this layout (`runs/signoff.csv`),
+and every project check: those above, `make check-antenna`, `make check-sdf`
+and `make decap-report`, with the spare table in `doc/spare_cells.rst` taken
+from its views.
+
 Added for release 1.1 and seen failing on a bad input: `make check-antenna`
 (the kit's antenna deck on the finished GDS with no credit for diodes of
 0.16 um2 or less), `make check-sdf` (the final netlist in Icarus with SDF
 delays at slow and fast), `make decap-report`, `make spare-table`, the views'
-manifest, the sign-off ECO's antenna margin (`make antenna-margin-bad`) and the
-stages' supply-pin check (`make supply-pins-bad`).
+manifest, the sign-off ECO's antenna margin (`make antenna-margin-bad`), the
+stages' supply-pin check (`make supply-pins-bad`), and the rail re-solve of
+`make check-ir` (`make check-ir-bad`).
 
 Open or not run:
 
-- No layout of the corrected RTL (0aa8e2b) is signed off, and release 1.1 is
-  not declared. On `release-1.1b` sign-off fails only its record check (the
-  wire length and the excepted endpoints of the new layout against figures
-  recorded from `dev-12`), and `make check-ir` fails on current density
-  (below). Next: renew `runs/signoff.csv` with a run with `--record`, mend the
-  segment, and make the release run as one uninterrupted `make signoff` from
-  an empty `build/`.
-- `make check-ir` reads 110.3% of the allowed current density (70% of the
-  LEF limit) on a VSS Metal1 segment at (2364.9, 2116.4) um, 0.340 mA into
-  the Via1 at (2377.4, 2116.8), and 101.9% on the next one, at 1.25 times
-  the workload. It is a link inside a cell pin, which the check judges at the
-  rail's width, at the east end of the VSS rail at y 2116.8 um, where the rail
-  meets the core ring about 25 um from the east VSS pad's connection. The rail
-  west of it carries almost nothing, and no logic cell lies within 2250 to
-  2400 by 2102 to 2125 um, so the current enters through that link from
-  another part of the grid. Where it comes from, and whether the real pin is
-  wider than the rail, was not found. The grid is that of `release-1.1a`,
-  which read 86.2% at worst on another segment.
+- Release 1.1 is not declared until one uninterrupted `make signoff` from an
+  empty `build/` passes at the release commit (finding N5, above).
+- `make check-ir` judges the Metal1 rails and the drop on a second solution
+  of the solver's network, in which each standard cell's supply pin shares
+  its current among the rail nodes under it. The solver itself joins the pin
+  to those nodes at 1 mohm, which shorts the rails and read 110.3% of the
+  allowed current density at the east end of a VSS rail on `release-1.1b`
+  (finding N11). The second solution matches the solver's own rail currents
+  within 1.43% when it solves the network as written, but the currents in the
+  pad cells' connections differ by up to 10 mA, so every other layer is
+  still judged on the solver's currents. Macro and pad pins stay joined as
+  the solver has them.
 - The worst hold-type margin of `release-1.1b` is +0.013 ns, a removal check
   in shift mode at the slow corner from `rst_n` to an SPI flop, against the
-  tester budget of the configuration. Setup fell from +0.827 to +0.608 ns at
-  slow, on the accumulator's read-add-write path; the register skew rose to
-  0.942 ns at slow, with the latest register at 4.148 ns against a mean of
-  3.463 ns. None of these was traced further.
-- The spare-cell table in `doc/spare_cells.rst` is that of `release-1.1a`.
-  On `release-1.1b` the same 513 spares lie partly elsewhere, and the table is
-  to be renewed with the release layout.
-- The first release run `release-1.1a` (9a95f4d, release 1.0's RTL) passed
-  both sign-off runs and every project check but `make check-antenna`, which
-  could not save its report (fixed in 143f9c7).
-- The worst static drop on VDD rose from release 1.0 (sign-off at 1 x: 0.455%
-  to 0.565%; `make check-ir` at 1.25 x: 0.568% to 0.706%), while the mean drop
-  fell. The rise is one leaf clock buffer that the tree put at the west end of
-  a Metal1 rail, 63 um from the rail's first via (run record *Release 1.1*).
-  No rule in the flow keeps strong cells off rail ends far from a via; no fix
-  was tried, since both figures are 35% of their limits.
-- `make check-ir` judges links inside cell pins at the rail's width since
-  f65d81f. Before, it judged them at Metal1's minimum width, and with the
-  decaps in the rows `dev-12` failed at 216.5% of the allowance; re-judged it
-  passes at 86.2% (run record *Release 1.1 development runs*). The solver's
-  model of cell pins and rails, which this rests on, is described in the run
-  record *Power integrity at 1.25 times peak*.
+  tester budget of the configuration. Setup fell from +0.827 ns on
+  `release-1.1a` to +0.608 ns at slow, on the accumulator's read-add-write
+  path; the register skew rose to 0.942 ns at slow, with the latest register
+  at 4.148 ns against a mean of 3.463 ns. None of these was traced further.
+- Why 16 fewer endpoints are excepted on `release-1.1b` than on `dev-12`
+  (3,880 against 3,896) was not traced; the figure was recorded anew.
+- No rule in the flow keeps strong cells off rail ends far from a via. On
+  `release-1.1a` one leaf clock buffer at the west end of a Metal1 rail, 63 um
+  from its first via, set the worst VDD drop (run record *Release 1.1*). On
+  `release-1.1b` the worst drop is 0.723% at 1.25 times, 36% of the limit.
 - The sign-off ECO's antenna margin is 10% of each limit. The kit's deck and
   OpenROAD differed by 0.35% on the one net where both were read; a larger
   difference on another net would show as a marker of `make check-antenna`.
@@ -163,8 +141,9 @@ Open or not run:
   sign-off's slack check. The kit's three-state pad model has no delay from
   its enable, and the SDF carries no 5% derate (run record *Delay-annotated
   simulation*).
-- The release run of 1.0 leaves out the kit's extra DRC rules at this size,
-  which the sign-off run of its `make signoff` ran with no marker.
+- The release runs leave out the kit's extra DRC rules at this size
+  (sign-off's own choice). The sign-off run of `make signoff` runs them, and
+  found no marker on `release-1` or on `release-1.1b`.
 - Every detailed routing pass takes about twice as long with the decaps in the
   rows. The route stage took 64 minutes in `release-1.1a` (14 threads) and
   87 in `dev-11` (8 threads) against 46 for `release-1`, and the sign-off ECO
