@@ -837,3 +837,8 @@ delays.
 Why 16 fewer endpoints are excepted than on ``dev-12`` was not traced. The
 layout is the one made by the stopped and resumed run above, so release 1.1
 is still not declared (finding N5).
+
+``make ci``, through ``.ci/run`` with an empty ``HOME`` in a fresh clone of
+commit ad0eb28 (the IR check's re-solve, the renewed records and the spare
+table; the later commits touch documents and records only), ended with
+``ci: 5 passed, 0 failed`` in 12 minutes.
