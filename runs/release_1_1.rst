@@ -842,3 +842,23 @@ is still not declared (finding N5).
 commit ad0eb28 (the IR check's re-solve, the renewed records and the spare
 table; the later commits touch documents and records only), ended with
 ``ci: 5 passed, 0 failed`` in 12 minutes.
+
+Reproducing the flow layout
+---------------------------
+
+To see whether one uninterrupted run rebuilds this layout, ``make finish
+NUM_CORES=14`` ran from an empty ``build/`` in a fresh clone of commit
+ee41417 (the records of the second sign-off, no stage input changed since
+cab6247). It ended with exit status 0 after 2 h 49 min of wall clock and
+7,052,456 kB of peak resident memory, with ``make ci`` running beside it for
+its first 5 minutes. Every stage database came out the same as
+``release-1.1b``'s by MD5: the synthesized netlist, the floorplan, scan, grid,
+placement, both clock-tree databases, global and detailed routing, both
+databases of the flow ECO and the finished database and netlist. The GDS is
+the same byte for byte, and the four SPEF files differ only in their
+``*DATE`` line.
+
+The sign-off ECO and the sign-off runs were not made in this clone, so the
+run is a probe and declares nothing. On ``release-1.1b`` the sign-off ECO and
+its finish took about 1 h 45 min and the sign-off run of ``make signoff`` 85
+to 95 min, so an uninterrupted ``make signoff`` takes about 6 hours.

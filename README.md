@@ -44,10 +44,10 @@ patch of an earlier ECO or metal change is left outside the build.
 
 Release 1.1 is not yet declared, because it is to be one uninterrupted `make
 signoff` from an empty `build/` at the release commit (finding N5), and that
-run has not been made on the corrected RTL. By the stage times of
-`release-1.1b` it takes about 6 h 20 min at 14 threads: 4 h 40 min to the
-finished layout of the sign-off ECO and 85 to 95 min for the sign-off run
-with the kit's extra DRC rules. Besides the post-mortem
+run has not been made on the corrected RTL. It takes about 6 hours at 14
+threads: 2 h 50 min to the flow's finished layout, about 1 h 45 min for the
+sign-off ECO and its finish, and 85 to 95 min for the sign-off run with the
+kit's extra DRC rules. Besides the post-mortem
 corrections, release 1.1 adds locked decoupling cells in the free row sites,
 513 spare cells for a metal-only change, an antenna check on the finished GDS,
 a delay-annotated simulation of the final netlist, and hand-off views that
@@ -56,8 +56,11 @@ rebuild to the same bytes.
 To make the layout again, clone commit cab6247 or later beside an empty
 `build/`, run `make signoff NUM_CORES=14`, then `signoff run
 signoff/bpm_chip.toml --release -D layout=build/bpm_chip_eco`. Since a7e4198
-no input of a layout stage has changed but the sign-off ECO's script, so that
-run is expected to give the `release-1.1b` layout; it has not been made.
+no input of a layout stage has changed but the sign-off ECO's script. An
+uninterrupted `make finish NUM_CORES=14` from an empty `build/` at ee41417
+gave every stage database of `release-1.1b` up to the flow's finished layout
+with the same MD5 and the same GDS bytes (run record *Release 1.1*, section
+Reproducing the flow layout); the sign-off ECO was not rerun there.
 
 | target | specification | release 1.0 (`release-1`) | corrected RTL, `release-1.1b` (signed off, release 1.1 not declared) |
 |---|---|---|---|
