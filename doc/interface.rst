@@ -350,8 +350,9 @@ Where requests meet
        ``LMS``, ``PM_SELECT``, ``PM_THRESHOLD`` or ``PILOT_MASK`` and the
        pipeline
      - takes effect at some bucket of the turn in progress, and which bucket
-       is free. An update under way may take each of ``PILOT_REF``,
-       ``LMS_STEP`` and ``LMS`` old or new.
+       is free. An update under way may take each of ``PILOT_REF`` and
+       ``LMS_STEP`` old or new, and its ``k``, its ``r2`` mask and its
+       ``shift`` each from the old or the new ``LMS``.
    * - trigger and post-mortem write
      - the word may count in the countdown or not (the order is free)
    * - MBIST start and traffic

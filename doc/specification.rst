@@ -365,9 +365,10 @@ and the handshake. A reset of the ``sclk`` domain alone (``spi_cs_n`` high)
 ends the frame in progress. A write whose last data bit has not been clocked
 is dropped, a read ends, and nothing else changes.
 
-``trigger`` passes a two-flop synchronizer. A trigger that is high when
-``rst_n`` rises is not an edge, and only a rising edge after the rise arms the
-countdown. The synchronizer and the edge detector follow the pin through
+``trigger`` passes a two-flop synchronizer. A trigger that rose at least one
+``clk_adc`` period (11.4 ns) before ``rst_n`` rises is not an edge, and one
+that rises later may be taken as one. Only a rising edge after the rise arms
+the countdown. The synchronizer and the edge detector follow the pin through
 reset, so a pulse that rises and falls while ``rst_n`` is low is ignored as
 well.
 
