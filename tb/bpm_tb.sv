@@ -1553,6 +1553,9 @@ module bpm_tb;
       frame_t frame;
       stream_capture capture;
       longint edge48;
+      longint start_edge;
+      longint reset_cycle;
+      bit [31:0] value;
       bit [31:0] word;
       int enable_turn;
       int first;
@@ -1730,6 +1733,47 @@ module bpm_tb;
       enable_turn = turn_at(live_edge48);
       next_stream(BUCKETS * 32, capture);
       check_stream(capture, 0, 15, 0, 1, enable_turn + 1, enable_turn + 1, 0, first);
+
+      // A reset during MBIST ends it at once (interface guide, section MBIST). The reset falls in the third element
+      // of the two-port March and the second of the single-port one. Afterwards no March step may go on: the
+      // collars would compare the function's reads with a background and report a fail. Gain words with both
+      // values in their bits stand in the entries that the gain lanes read every turn, and the status and fail
+      // registers must keep their reset values for longer than a whole two-port test (10,240 cycles) takes.
+      // The reset drops BIST_EN in the cycle after a March access, which the macro datasheets do not allow: the
+      // interface guide gives the tables as lost after such a reset, and this test reads only words written after it.
+      // The test sits in this run and not in the MBIST run, whose tests the check of MBIST on gates takes as whole.
+      note("reset in mid-MBIST");
+      spi_write(REG_CTRL, 0);
+      spi_write(REG_MBIST_CTRL, 1);
+      start_edge = live_edge48;
+      wait_until_cycle(start_edge + 2500);
+      expect_register(REG_MBIST_STATUS, 32'h1, 32'hFF03, "MBIST running before the reset");
+      quiet_reset();
+      reset_cycle = reset_fall_cycle;
+      expect_register(REG_MBIST_STATUS, 0, 32'hFFFFFFFF, "MBIST_STATUS after a reset in mid-MBIST");
+      expect_register(REG_STATUS, 0, 1 << STATUS_MBIST_RUNNING, "mbist_running after a reset in mid-MBIST");
+      wait_locked();
+      for (int lane = 0; lane < 4; lane++) begin
+        gain_write(lane, 37 + 80 * lane, 32'h5A3C_96E1 ^ (lane << 8), 0, edge48);
+        gain_write(lane, 290 - 60 * lane, 32'h0FF0_33CC ^ (lane << 4), 0, edge48);
+      end
+      wait_until_cycle(reset_cycle + 11000);
+      expect_register(REG_MBIST_STATUS, 0, 32'hFFFFFFFF, "MBIST_STATUS 11,000 cycles after a reset in mid-MBIST");
+      for (int macro = 0; macro < 8; macro++)
+        expect_steady_register(REG_MBIST_FAIL + macro, 0, "MBIST_FAIL after a reset in mid-MBIST");
+      for (int lane = 0; lane < 4; lane++) begin
+        gain_peek(lane, 37 + 80 * lane, word);
+        gain_peek(lane, 290 - 60 * lane, word);
+      end
+      check_reads();
+
+      // A test started after that reset runs whole and passes
+      note("MBIST after a reset in mid-MBIST");
+      spi_write(REG_MBIST_CTRL, 1);
+      start_edge = live_edge48;
+      poll_mbist(start_edge, value);
+      if (value[15:0] != 16'h0002) fail($sformatf("MBIST_STATUS is 0x%08h after a clean run that follows a reset", value));
+      for (int macro = 0; macro < 8; macro++) expect_steady_register(REG_MBIST_FAIL + macro, 0, "MBIST_FAIL clean after a reset");
     endtask
 
     // Run: marker out of place and missing
