@@ -51,9 +51,12 @@ First review
        a false fail. The kit model does not check the rule.
      - serious
      - The sequencer holds both enables low on both ports of all eight macros
-       for two cycles on each side of every ``*_BIST_EN`` edge.
-     - assertion in ``bpm_sram_2p`` and ``bpm_sram_1p``, exercised by bench
-       ``+test=mbist``, and on the final netlist in the first full layout pass
+       for two cycles on each side of each ``*_BIST_EN`` edge that MBIST makes.
+       A reset during MBIST clears ``*_BIST_EN`` outside that rule
+       (specification, section MBIST).
+     - assertion in ``bpm_sram_2p`` and ``bpm_sram_1p`` (off while reset is
+       high), exercised by bench ``+test=mbist``, and on the final netlist in
+       the first full layout pass
    * - R4
      - With every mask bit set, port B carries an update every cycle, so an SPI
        access to entries 324 to 511 that waited for a free cycle never ended.

@@ -524,8 +524,11 @@ pass is reported.
 The macro datasheets allow no read or write in the cycle before and the cycle
 after ``*_BIST_EN`` changes, with ``*_MEN`` and ``*_BIST_MEN`` low. The
 sequencer therefore holds both enables low on both ports of all eight macros,
-the gain lanes' reads included, for two cycles on each side of every
-``*_BIST_EN`` edge, and only then starts the March sequence. While MBIST runs,
+the gain lanes' reads included, for two cycles on each side of each
+``*_BIST_EN`` edge that MBIST itself makes at its start and end, and only then
+starts the March sequence. A reset during MBIST clears ``*_BIST_EN`` in the
+cycle after a March access, outside that rule, so every macro's contents are
+undefined after such a reset (interface guide, section MBIST). While MBIST runs,
 accumulation, streaming and table updates stop, SPI table access is refused,
 and table contents are lost. A running stream is cut off with ``out_valid``
 low. MBIST stops the post-mortem words, a word still being formed included.
@@ -860,9 +863,11 @@ RTL freeze
 
 The RTL is frozen at commit 0aa8e2b. It differs from the first freeze
 (e1b7232) only in the post-mortem unit and its trigger synchronizer (run record
-*Post-mortem corrections*). A later change of the RTL needs a reason from a
-report, a review or a failing test, given in its commit message and in the run
-records.
+*Post-mortem corrections*). Comments in the MBIST sequencer, its collars and
+the macro wrappers changed after it, and synthesis gives the same netlist
+byte for byte (run record *Reset during MBIST*). A later change of the RTL
+needs a reason from a report, a review or a failing test, given in its commit
+message and in the run records.
 
 The first full pass showed that the 16 mA three-state pad on ``spi_miso``
 has delay tables that end at 10 pF at the pad, below a 10 pF board load plus

@@ -110,7 +110,7 @@ module bpm_mbist (
 
   assign begin_march = state == ENTER && quiet_count == 3'd3;
 
-  // Keep every port quiet for two cycles on each side of a BIST_EN edge.
+  // Keep every port quiet for two cycles on each side of each BIST_EN edge made here.
   // The wrappers register these outputs, so LEAVE takes a fifth cycle to
   // keep running high through the second quiet cycle at the macros.
   assign running = state != IDLE;

@@ -75,7 +75,7 @@ module bpm_mbist_collar #(
     assign compare_data = read_data[0];
   end
 
-  // Register the enables
+  // Register the enables. A reset clears BIST_EN even in the cycle after a March access.
   always_ff @(posedge clk) begin
     if (reset) begin
       macro_bist_enable <= 1'b0;

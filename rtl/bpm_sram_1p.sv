@@ -31,7 +31,7 @@ module bpm_sram_1p #(
   logic [63:0] bist_wdata;
   logic        any_enable;
 
-  // Map the functional port, held off around BIST_EN edges
+  // Map the functional port, held off around the BIST_EN edges of MBIST
   assign memory_enable = enable && !macro_hold;
   assign write_enable = enable && write;
   assign read_enable = enable && !write;
@@ -86,7 +86,7 @@ module bpm_sram_1p #(
     .A_BIST_BM('1)
   );
 
-  // Check that the port is not enabled the cycle before a BIST_EN change or the two after it
+  // Check that the port is not enabled the cycle before or the two after a BIST_EN change of MBIST, not of a reset
   assign any_enable = memory_enable || bist_port_enable;
 
   assert property (@(posedge clk) disable iff (reset)

@@ -40,7 +40,7 @@ module bpm_sram_2p #(
   logic [31:0] bist_wdata;
   logic        any_enable;
 
-  // Map the functional ports, held off around BIST_EN edges
+  // Map the functional ports, held off around the BIST_EN edges of MBIST
   assign a_memory_enable = a_enable && !macro_hold;
   assign a_write_enable = a_enable && a_write;
   assign a_read_enable = a_enable && !a_write;
@@ -116,7 +116,7 @@ module bpm_sram_2p #(
     .B_BIST_BM('1)
   );
 
-  // Check that no port is enabled the cycle before a BIST_EN change or the two after it
+  // Check that no port is enabled the cycle before or the two after a BIST_EN change of MBIST, not of a reset
   assign any_enable = a_memory_enable || b_memory_enable || |bist_port_enable;
 
   assert property (@(posedge clk) disable iff (reset)

@@ -208,3 +208,4 @@ Records
 * *Release 1.1 development runs* (``dev_1_1.rst``)
 * *Post-mortem corrections* (``postmortem_corrections.rst``)
 * *Release 1.1* (``release_1_1.rst``)
+* *Reset during MBIST* (``mbist_reset.rst``)

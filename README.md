@@ -56,7 +56,9 @@ rebuild to the same bytes.
 To make the layout again, clone commit cab6247 or later beside an empty
 `build/`, run `make signoff NUM_CORES=14`, then `signoff run
 signoff/bpm_chip.toml --release -D layout=build/bpm_chip_eco`. Since a7e4198
-no input of a layout stage has changed but the sign-off ECO's script. An
+no input of a layout stage has changed but the sign-off ECO's script and
+comments in four RTL files, with which synthesis gives the same netlist byte
+for byte (run record *Reset during MBIST*). An
 uninterrupted `make finish NUM_CORES=14` from an empty `build/` at ee41417
 gave every stage database of `release-1.1b` up to the flow's finished layout
 with the same MD5 and the same GDS bytes (run record *Release 1.1*, section
