@@ -77,5 +77,11 @@ Comments in ``bpm_mbist``, ``bpm_mbist_collar``, ``bpm_sram_2p`` and
 on its own line, so no line moved. ``make synth NUM_CORES=14`` from an empty
 ``build/`` gave the same ``bpm_chip.v`` (MD5 3bcfe6e1086a1f640ea6e463b0f0e29e),
 ``bpm_chip.odb``, ``bpm_chip.sdc`` and ``stat.txt``, byte for byte, with the
-changed comments and in a clean clone of the commit before them. The later
-stages were not run, and no sign-off run was made on this change.
+changed comments and in a clean clone of the commit before them.
+
+``make ci`` through ``.ci/run`` with an empty ``HOME``, in a fresh clone of
+commit fa96d97 that holds these changes, ended with ``ci: 5 passed, 0 failed``
+in 7 minutes (lock, design, bench, coverage and mutants, the flow through
+placement, the early sign-off run, the floorplan check and the supply-pin
+check). The stages after placement, the complete sign-off run and the
+project's layout checks were not run on this change.
